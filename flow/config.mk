@@ -56,6 +56,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 700
 export MXU_UTILIZATION    = 48
 export MXU_ASPECT         = 1.5
 export MXU_CORE_MARGIN    = 2.16
+
+# The outline is fixed from RTL freeze on: the core that the frozen netlist
+# asked for, 204.120 by 134.730 um.
+export MXU_CORE_SITES = 3780
+export MXU_CORE_ROWS  = 499
 export PRE_FLOORPLAN_TCL  = $(MXU_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(MXU_FLOW)/scan_replace.tcl
 

@@ -42,6 +42,14 @@ set core_width [expr { $core_area / $core_height }]
 # Snap the core to whole rows and sites
 set rows [expr { int(round($core_height / $row_height)) }]
 set sites [expr { int(round($core_width / $site_width)) }]
+puts "Outline: the netlist asks for $sites sites x $rows rows"
+
+# Keep the outline fixed at RTL freeze
+if { [info exists ::env(MXU_CORE_SITES)] && $::env(MXU_CORE_SITES) ne "" } {
+  set sites $::env(MXU_CORE_SITES)
+  set rows $::env(MXU_CORE_ROWS)
+  puts "Outline: fixed at RTL freeze to $sites sites x $rows rows"
+}
 set core_height [expr { $rows * $row_height }]
 set core_width [expr { $sites * $site_width }]
 set die_width [expr { $core_width + 2.0 * $margin }]
