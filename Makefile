@@ -165,9 +165,14 @@ vt-report:
 		RUN_LOG_NAME_STEM=vt_report \
 		VT_ODB=$(abspath $(VT_ODB))
 
-# Repair what timing the routed database still misses, in a variant of its own
+# Repair what slew and timing the routed database still misses, in a variant
+# of its own. The synthesized netlist and the scan chains come along, since
+# sign-off and the scan flush read them from the variant.
+ECO_INPUTS = 1_2_yosys.v 1_synth.odb 1_synth.sdc scan_chains.txt
+
 eco:
 	mkdir -p $(WORK)/results/asap7/mxu/$(ECO_VARIANT)
+	cp $(addprefix $(WORK)/results/asap7/mxu/$(ECO_FROM)/,$(ECO_INPUTS)) $(WORK)/results/asap7/mxu/$(ECO_VARIANT)/
 	$(MAKE) eco-run FLOW_VARIANT=$(ECO_VARIANT) \
 		ROUTED_ODB=$(abspath $(WORK)/results/asap7/mxu/$(ECO_FROM)/6_final.odb)
 
@@ -178,6 +183,7 @@ eco-run:
 		RUN_LOG_NAME_STEM=eco \
 		ROUTED_ODB=$(ROUTED_ODB)
 	$(ORFS) do-6_report do-gds
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 
 # Hand-off views of the routed block, one session a corner
 VIEW_DIR ?= build/views

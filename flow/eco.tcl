@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Slew and timing ECO on the routed database
 #
 # Run through the flow's environment (make eco) with ROUTED_ODB naming the
 # database. Writes 6_1_fill.odb and .sdc of its own variant for the flow's
@@ -19,6 +19,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Free the delay cells for hold repair, as at the clock tree
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set block [ord::get_db_block]
+set start_time [clock seconds]
 
 proc report_slack { label } {
   foreach corner {slow fast} {
@@ -33,6 +34,64 @@ proc report_slack { label } {
   }
 }
 
+# Report slew misses and the worst register clock pin
+# The clock-pin figure is the worst over both corners, which the slow one
+# sets. Sign-off holds register clock pins to 60 ps at the typical corner.
+proc report_slew { label } {
+  set worst_pin ""
+  set worst_slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr { max([$vertex slew rise max], [$vertex slew fall max]) }]
+    if { $slew > $worst_slew } {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "ECO, %s: %d slew violations, worst slew slack %.1f ps against %.1f ps;\
+    worst clock-pin slew %.1f ps at %s" $label [sta::max_slew_violation_count] \
+    [sta::max_slew_check_slack] [sta::max_slew_check_limit] \
+    [sta::time_sta_ui $worst_slew] $worst_pin]
+}
+
+# Give a cell's place, orientation, master and the net of each pin
+proc cell_state { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr { $net eq "NULL" ? "" : [$net getName] }]
+  }
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
+
+# Run detailed routing, clearing the nets of pins it finds no access to
+# On a routed block the router can stop with DRT-1231 on a pin whose net was
+# never touched. Routing that net afresh lets it through.
+proc route_detail { } {
+  global block
+  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1]
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+    if { ![catch { tee -variable output $command } message] } {
+      return
+    }
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin] } {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
+      error $message
+    }
+    set net [$iterm getNet]
+    puts "ECO: no access to $pin, routing [$net getName] afresh"
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "ECO: detailed routing stopped on DRT-1231 four times"
+}
+
 # Read the final report's parasitics
 # Extracting here would drop the router's patches from the database.
 set spef [file rootname $odb_file].spef
@@ -40,37 +99,110 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_slack "routed"
+report_slew "routed"
 
-# Note each cell's place and master
+# Note each cell's state
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair with fill removed
+# Open the database for repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -verbose \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement
 
-# Find the nets of new, moved and resized cells
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+# Give each SRAM's clock pins a leaf buffer of their own
+# The clock tree stage hangs both pins (25 fF each) on the nearest register
+# leaf, where they are three quarters of the load, and the registers there
+# saw up to 81 ps of clock slew at the typical corner. A copy of the leaf
+# buffer on the same parent net now drives the two pins alone.
+set split 0
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  regexp {\d+} [$macro getName] bank
+  set leaf [[$macro findITerm rclk] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$bank]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_sram_$bank]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$macro findITerm $pin] connect $net
+  }
+  puts "ECO: [$macro getName] clocked by [$buffer getName] beside [$driver getName]"
+  incr split
+}
+puts "ECO: $split SRAM clock buffers added"
+
+# Repair slew with margin
+# The repair estimates the nets it changes from placement, and routed wires
+# here come out slower than that, so it aims 30% below each limit. The
+# worst pins of final09 were 15% over. Untouched nets keep their extracted
+# parasitics.
+est::set_parasitics_src placement
+repair_design -slew_margin 30 -verbose
+report_slew "after slew repair"
+
+# Repair setup and hold
+repair_timing -setup -hold -verbose \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_slack "repaired"
+
+# Legalize new and resized cells only
+# Every other cell is locked, so that the router keeps its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
+    continue
+  }
+  if { [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Find the touched nets
+# All nets of a new, moved or resized cell, and both nets of a pin that
+# changed net.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [cell_state $inst]
+  if { [dict exists $before $name] } {
+    set was [dict get $before $name]
+    if { $was eq $now } {
+      continue
+    }
+  } else {
+    set was {}
+  }
+  incr changed
+  set moved [expr { [lrange $was 0 2] ne [lrange $now 0 2] }]
+  foreach old_name [lindex $was 3] new_name [lindex $now 3] {
+    if { !$moved && $old_name eq $new_name } {
+      continue
+    }
+    foreach net_name [list $old_name $new_name] {
+      set net [$block findNet $net_name]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched $net_name $net
+      }
     }
   }
 }
-puts "ECO: [dict size $touched] nets touched"
+puts "ECO: $changed cells new or changed, [dict size $touched] nets touched"
 
 # Reroute the touched nets
 # Their old wires would stand in the way of the moved pins.
@@ -81,9 +213,18 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-check_antennas
+route_detail
+
+# Repair antennas before fill
+# Rerouted long nets can break the antenna rules again.
+set round 0
+while { [check_antennas] > 0 && $round < 3 } {
+  incr round
+  if { ![repair_antennas] } {
+    break
+  }
+  route_detail
+}
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
@@ -104,3 +245,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_slack "rerouted"
+report_slew "rerouted"
+puts "ECO: done in [expr { ([clock seconds] - $start_time) / 60 }] minutes"
