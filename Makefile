@@ -201,11 +201,12 @@ views:
 		VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEW_DIR))
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/mxu.gds
 
-# Build from a clean checkout to GDS, then run the sign-off and the
-# project's own checks on the routed database
+# Build from a clean checkout to GDS, repair the routed database by the ECO
+# stage, then run the sign-off and the project's own checks on the result
 signoff:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) final
-	scripts/signoff_all.sh $(FLOW_VARIANT)
+	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
+	scripts/signoff_all.sh $(FLOW_VARIANT)_eco $(NUM_CORES)

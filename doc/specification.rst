@@ -47,10 +47,19 @@ Wrappers            ``mxu_sram_128x64``,        The SRAM macro ``fakeregfile_128
 The estimates add up to 44,500 cells for four columns before mapping. ASAP7's
 small cells typically raise such a count by a third, which gave the first
 planned size of 53,000 cells. The first synthesis of the full block gave
-67,659 cells, 28% more, so the planned size is now the synthesized count of
-the current netlist, 68,421 cells of 8,682 um2 (run ``run07``). The size
-check of the sign-off allows 1.5 times the locked ceiling of 106,000 cells,
-and the project's own count in the run records holds the planned size.
+67,659 cells, 28% more, so the planned size became the synthesized count,
+68,421 cells of 8,682 um2 in run ``run07``. The frozen netlist has 68,705
+cells (run ``final09``). The size check of the sign-off allows 1.5 times the
+locked ceiling of 106,000 cells, and the project's own count in the run
+records holds the planned size.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``025d5df``, the last change to ``rtl/``. The
+full run ``final09`` and its sign-off called for no RTL change. From freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and is recorded under ``runs/`` with that
+reason. The outline was fixed at freeze (see `Floorplan`_).
 
 Column count
 ~~~~~~~~~~~~
@@ -269,7 +278,8 @@ a cycle with ``rst_n`` low, although the internal reset acts one edge later.
 
 Clock gates, one for each bank and one for each array column, are
 ``ICGx1_ASAP7_75t_R`` cells behind the ``mxu_clock_gate`` wrapper, with
-``SE`` driven by ``scan_en``. Each gate is enabled by the internal reset, by
+``SE`` driven by ``scan_en``. The layout splits the larger gates into copies
+with the same inputs (see `Clock tree`_). Each gate is enabled by the internal reset, by
 the request that starts work behind it, and by every valid bit behind it, so
 every reset edge and the edge that clears the last valid bit reach the gated
 registers. The row user's registers between columns are not gated, because
@@ -329,18 +339,20 @@ Floorplan
 
 The outline is a 3:2 rectangle with the long edge north, and its core is
 sized so that the synthesized cells and the 16 macros fill 48% of it. The
-floorplan script computes it from the synthesized netlist, so the outline
-follows the netlist until RTL freeze and is fixed from then on.
+floorplan script computes it from the synthesized netlist. At RTL freeze the
+outline was fixed, and the flow settings now give the core as 3,780 sites by
+499 rows, so a later netlist changes the utilization and not the outline.
 
 ======================================  ==========================================
-Quantity                                Value, netlist of run ``run07``
+Quantity                                Value, frozen netlist of run ``final09``
 ======================================  ==========================================
-Standard-cell area                      8,682 um2
+Standard cells                          68,705
+Standard-cell area                      8,699.8 um2
 Macro area                              16 x 8.36 x 33.6 um = 4,494.3 um2
-Core area at 48%                        (8,682 + 4,494.3) / 0.48 = 27,451 um2
-Core                                    204.012 by 134.460 um
-Die, with an 8-row margin               208.332 by 138.780 um
-Utilization, taps included              48.42%
+Core area at 48%                        (8,699.8 + 4,494.3) / 0.48 = 27,488 um2
+Core, 3,780 sites by 499 rows           204.120 by 134.730 um
+Die, with an 8-row margin               208.440 by 139.050 um, 1.499 to 1
+Cells and macros over the core          47.98%
 ======================================  ==========================================
 
 The south part of the core holds the banks in four groups of four, one group
@@ -422,16 +434,36 @@ Clock tree
 
 The clock root is the ``clk`` pin at the southwest corner. Insertion delay
 must stay within 350 ps to every flop and macro clock pin, and skew within
-80 ps, at the slow corner. The flow estimates clock wires on M5, builds the
-tree from large buffers and gives the trunk a non-default rule. The macros'
-clock pins are taken off the tree during clock tree synthesis and hung on the
-register tree afterwards, so that banks are not clocked far ahead of their
-logic. The 20 clock gates sit next to their loads. Each SRAM input needs about
-50 ps of hold at every corner, so the channels leave room for hold buffers.
+80 ps, at the slow corner. Each SRAM input needs about 50 ps of hold at every
+corner, so the channels leave room for hold buffers.
 
-The farthest sinks, the result registers in the northeast corner, lie about
-340 um of Manhattan distance from the root. With M5 wire and a BUFx12 tree,
-blocks of this size have shown about 300 ps of insertion delay, which leaves
-50 ps of the 350 ps limit. The registers at the ports must also lie within 5%
-of the period (51 ps) of the mean clock arrival, because the port budgets
-count from that mean.
+The flow builds the top of the tree itself, because the stock tree padded
+every branch with delay buffers to match the slowest gated branch. Before the
+tree builder runs, it
+
+#. moves each clock gate to the centre of its registers and splits every gate
+   with more than 160 registers into copies with the same clock, enable and
+   test enable, one for each group of registers by place, which turns the 20
+   gates into 46,
+#. puts the ungated registers under four BUFx24 taps, grouped by place,
+#. drives each group of about five gates from a BUFx16f tap at its centre,
+   puts a root buffer at the ``clk`` pin, and adds repeaters so that no trunk
+   buffer lies more than 80 um from its loads, and
+#. takes the macros' clock pins off the clock.
+
+The tree builder then grows only the trees below the gates and the register
+taps, from large LVT buffers with the wires estimated on M5. After it, the
+flow hangs each macro clock pin on the nearest leaf below its own gate, so
+that a bank is clocked with its registers, and delays each early branch with
+BUFx4f buffers at its clock input until the branch lies within 45 ps of the
+latest sink. The trunk gets a non-default rule of double spacing.
+
+The farthest sinks lie about 340 um of Manhattan distance from the root. At
+the slow corner a trunk stage of BUFx16f and M5 wire costs about 0.5 ps per
+um, so the gates of the far banks, about 240 um from the pin, see the clock
+at about 245 ps, and the gate and the two levels below it add another 130 to
+160 ps. The trunk therefore misses the 350 ps limit by about 45 ps, against
+135 ps for the stock tree (run record ``clock_trunk.rst``), and
+``signoff/pending`` lists the miss. The registers at the ports must also lie
+within 5% of the period (51 ps) of the mean clock arrival, because the port
+budgets count from that mean.

@@ -100,11 +100,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# The tree is built from large LVT buffers with its wires estimated on M5, and
-# then gets its own trunk rule (CTS_ARGS leaves out the builder's). Timing is
-# repaired in POST_CTS_TCL, once the port budgets count from the built tree,
-# at both corners; MXU_SDC carries the SDC's path past the stage, which
-# unsets SDC_FILE. Each SRAM input needs about 50 ps of hold at every corner.
+# PRE_CTS_TCL splits the large clock gates, builds the trunk from the clk pin
+# to the gates and the register taps, and names the nets below them to the
+# tree builder, which adds -clk_nets to CTS_ARGS. The trees are built from
+# large LVT buffers with their wires estimated on M5. POST_CTS_TCL hangs the
+# SRAM clock pins, pads the early branches, gives the trunk its own rule
+# (CTS_ARGS leaves out the builder's) and repairs timing at both corners,
+# once the port budgets count from the built tree. MXU_SDC carries the SDC's
+# path past the stage, which unsets SDC_FILE. Each SRAM input needs about
+# 50 ps of hold at every corner.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -apply_ndr none -buf_list {$(CTS_BUF_LIST)}

@@ -139,6 +139,10 @@ proc count_insts { pattern } {
   return $count
 }
 
+# Balance the branches below the trunk
+source $::env(MXU_FLOW)/clock_balance.tcl
+estimate_parasitics -placement
+
 report_slack "CTS finish, before repair"
 
 # Repair setup and hold at both corners

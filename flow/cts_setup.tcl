@@ -52,3 +52,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "CTS set-up: [llength $::mxu_macro_clock_pins] macro clock pins disconnected"
+
+# Build the trunk to the clock gates and the register taps
+source $::env(MXU_FLOW)/clock_trunk.tcl

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Sign-off of a routed variant: the sign-off command and the project's own checks
 #
-# Usage: scripts/signoff_all.sh VARIANT
+# Usage: scripts/signoff_all.sh VARIANT [CORES]
 # Runs every step even when one fails, prints a line for each, and exits
-# non-zero when any step failed.
+# non-zero when any step failed. The sign-off command records its figures
+# in runs/signoff.csv.
 
 set -u
-variant=${1:?usage: scripts/signoff_all.sh VARIANT}
+variant=${1:?usage: scripts/signoff_all.sh VARIANT [CORES]}
+cores=${2:-8}
 results=build/flow/results/asap7/mxu/$variant
 failed=0
 summary=()
@@ -24,7 +26,7 @@ step() {
   fi
 }
 
-step "sign-off command" signoff run signoff/mxu.toml -D variant=$variant
+step "sign-off command" signoff run signoff/mxu.toml -D variant=$variant -j $cores --record
 step "floorplan and scan targets" make check-floorplan FLOW_VARIANT=$variant CHECK_ODB=$results/6_final.odb
 step "clock insertion delay and skew" make clock-report FLOW_VARIANT=$variant CLOCK_ODB=$results/6_final.odb
 step "SLVT share" make vt-report FLOW_VARIANT=$variant VT_ODB=$results/6_final.odb
