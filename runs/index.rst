@@ -22,6 +22,10 @@ final07     d4450ed-  global route        -16.0      -68.4        +9.9    none  
 final07     d4450ed-  GDS, sign-off       -38.4      -865.8       -34.6   none       226    8,682.0      ``signoff_final07.rst``
 final09     7f21f03   global route        -16.2      -26.3        +9.7    none       n/a    8,696.7      ``final09.rst``
 final09     7f21f03   GDS, sign-off       +15.5      0            +3.1    none       0      8,696.7      ``final09.rst``
+trunk5      92cc75a-  global route        -10.7      -93.7        +9.7    none       n/a    8,696.7      ``clock_trunk.rst``
+trunk6      92cc75a   clock tree          -19.4      -89.1        +9.4    n/a        n/a    8,696.7      ``clock_trunk.rst``
+release     92cc75a   global route        -3.4       -26.3        +2.0    none       n/a    8,696.7      ``release.rst``
+release     92cc75a   GDS, ECO, sign-off  +11.1      0            -5.9    none       0      8,696.7      ``release.rst``
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
