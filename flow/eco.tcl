@@ -123,6 +123,19 @@ foreach macro [$block getInsts] {
   }
   regexp {\d+} [$macro getName] bank
   set leaf [[$macro findITerm rclk] getNet]
+
+  # Skip a macro whose leaf drives it alone, as after an earlier round
+  set others 0
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] ne $macro } {
+      incr others
+    }
+  }
+  if { $others == 0 } {
+    puts "ECO: [$macro getName] has a clock leaf of its own"
+    continue
+  }
+
   set driver [[$leaf getFirstOutput] getInst]
   set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$bank]
   $buffer setLocation {*}[$driver getLocation]

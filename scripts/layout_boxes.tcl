@@ -1,7 +1,9 @@
 # Instance boxes of an mxu database, by unit, for the layout picture
 #
 # Run as: openroad -exit scripts/layout_boxes.tcl with LAYOUT_ODB and
-# LAYOUT_BOXES set. Each line holds the unit, then the box in um.
+# LAYOUT_BOXES set. Each line holds the unit, then the box in um. With
+# LAYOUT_PATHS, lines that begin with "path" give a label and the points of
+# a timing path.
 
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
@@ -43,6 +45,53 @@ foreach inst [$block getInsts] {
   puts $out "$unit [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]\
     [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]"
   incr count
+}
+
+# Write the worst path of each timing report
+# LAYOUT_PATHS lists label and report pairs. A path's points are the cells
+# from its startpoint to its endpoint, as the report lists them.
+if { [info exists ::env(LAYOUT_PATHS)] } {
+  foreach {label report} $::env(LAYOUT_PATHS) {
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set start [lindex [regexp -inline {Startpoint: (\S+)} [join $lines "\n"]] 1]
+    set points {}
+    set on_path 0
+    foreach line $lines {
+      if { [string match "*data arrival time*" $line] } {
+        break
+      }
+      if { [string match "* $start (in)" $line] } {
+        set on_path 1
+        continue
+      }
+      if { ![regexp {([^ ]+)/[A-Z0-9]+ \([A-Za-z0-9_]+\)$} $line -> name] } {
+        continue
+      }
+      if { $name eq $start } {
+        set on_path 1
+      }
+      if { !$on_path } {
+        continue
+      }
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if { $inst eq "NULL" } {
+        error "layout boxes: no instance $name in $report"
+      }
+      set box [$inst getBBox]
+      lappend points [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    }
+    if { [llength $points] < 4 } {
+      error "layout boxes: no path found in $report"
+    }
+    puts $out "path $label $points"
+    puts "layout boxes: path $label from $start, [expr { [llength $points] / 2 }] cells"
+  }
 }
 close $out
 puts "layout boxes: $count instances written to $::env(LAYOUT_BOXES)"

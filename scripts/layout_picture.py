@@ -20,6 +20,7 @@ UNITS = {
     "control": "#ff7f0e",
     "other": "#c7c7c7",
     "core": "#000000",
+    "path": "#000000",
 }
 
 # Build one layer a unit
@@ -36,6 +37,13 @@ count = 0
 with open(boxes) as handle:
     for line in handle:
         unit, *corners = line.split()
+        if unit == "path":
+            label, *values = corners
+            points = [pya.DPoint(float(x), float(y)) for x, y in zip(values[0::2], values[1::2])]
+            top.shapes(layers["path"]).insert(pya.DPath(points, 1.2))
+            top.shapes(layers["path"]).insert(pya.DText(label, pya.DTrans(points[0].x + 2.0, points[0].y + 2.0)))
+            print(f"picture: path {label} with {len(points)} points")
+            continue
         x0, y0, x1, y1 = (float(value) for value in corners)
         shape = pya.DBox(x0, y0, x1, y1)
         if unit == "core":
