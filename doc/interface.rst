@@ -79,22 +79,22 @@ others  reserved   Dropped, and the ``illegal`` flag is set
 Fields
 ~~~~~~
 
-=========  ===========  =====================================================
-Bits       Operation    Field
-=========  ===========  =====================================================
-``[6:4]``  ``GRAM``     ``column``, the array column, 0 to ``COLUMNS - 1``
-``[7]``    ``GRAM``     ``start``, the first product overwrites the word
-``[8]``    ``GRAM``,    ``set``, the bank map and tile base set
-           ``ROT``
-``[15:9]`` ``GRAM``,    ``offset``, the word offset from the tile base
-           ``ROT``
-``[6:4]``  ``PIVOT``    ``pivot``, the element index of the pivot pair
-``[15:9]`` ``READ``     ``word``, the absolute word address in every lane
-``[17:16]`` ``READ``    ``bank0``, the bank within group 0 for lane 0
-``[19:18]`` ``READ``    ``bank1``, the bank within group 1 for lane 1
-``[21:20]`` ``READ``    ``bank2``, the bank within group 2 for lane 2
-``[23:22]`` ``READ``    ``bank3``, the bank within group 3 for lane 3
-=========  ===========  =====================================================
+=============  ===========  =====================================================
+Bits           Operation    Field
+=============  ===========  =====================================================
+``[6:4]``      ``GRAM``     ``column``, the array column, 0 to ``COLUMNS - 1``
+``[7]``        ``GRAM``     ``start``, the first product overwrites the word
+``[8]``        ``GRAM``,    ``set``, the bank map and tile base set
+               ``ROT``
+``[15:9]``     ``GRAM``,    ``offset``, the word offset from the tile base
+               ``ROT``
+``[6:4]``      ``PIVOT``    ``pivot``, the element index of the pivot pair
+``[15:9]``     ``READ``     ``word``, the absolute word address in every lane
+``[17:16]``    ``READ``     ``bank0``, the bank within group 0 for lane 0
+``[19:18]``    ``READ``     ``bank1``, the bank within group 1 for lane 1
+``[21:20]``    ``READ``     ``bank2``, the bank within group 2 for lane 2
+``[23:22]``    ``READ``     ``bank3``, the bank within group 3 for lane 3
+=============  ===========  =====================================================
 
 A ``GRAM`` operation whose ``column`` is ``COLUMNS`` or more is reserved.
 

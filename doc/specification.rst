@@ -27,17 +27,17 @@ Unit                Module                      Function                        
 ==================  ==========================  ===========================================================  =============
 Sequencer           ``mxu_sequencer``           Captures operations, checks the issue rules, resolves bank   2,500
                                                 and word addresses, starts the columns and reads
-Staging             ``mxu_staging``             Loads A and B from the operand bus, shifts one element per    2,500 per
+Staging             ``mxu_staging``             Loads A and B from the operand bus, shifts one element per   2,500 per
                                                 cycle into its column, carries the row user to the next      column
                                                 column through two registers
-Array               ``mxu_array``,              One row of ``COLUMNS`` complex multiply cells, each ending    2,500 per
+Array               ``mxu_array``,              One row of ``COLUMNS`` complex multiply cells, each ending   2,500 per
                     ``mxu_cmac``                in its partial-product register                              column
-Rotation unit       ``mxu_rotation``,           Forms the rotation coefficients from the pivot pair by a      5,000
+Rotation unit       ``mxu_rotation``,           Forms the rotation coefficients from the pivot pair by a     5,000
                     ``mxu_rsqrt``               reciprocal square root
 Crossbar            ``mxu_crossbar``            Carries each column's product to the bank that the bank map  2,500
                                                 selects, detects conflicts
 Banks               ``mxu_bank`` (16 copies)    Read-modify-write accumulator with bypass around one SRAM    700 each
-Result path         ``mxu_result``              Selects one bank per group, aligns every bank to one          2,500
+Result path         ``mxu_result``              Selects one bank per group, aligns every bank to one         2,500
                                                 latency, drives the result port
 Register block      ``mxu_regs``                Register port, control, bank maps, tile bases, status        800
 Wrappers            ``mxu_sram_128x64``,        The SRAM macro ``fakeregfile_128x64`` and the clock gate
@@ -57,7 +57,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``025d5df``, the last change to ``rtl/``. The
-full run ``final09`` and its sign-off called for no RTL change. From freeze on, an RTL change needs a reason from a
+full run ``final09``, the sign-off run ``release`` from a clean checkout and
+their sign-offs called for no RTL change. From freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and is recorded under ``runs/`` with that
 reason. The outline was fixed at freeze (see `Floorplan`_).
 
@@ -382,16 +383,16 @@ global placement by unit need the unit hierarchy kept in synthesis, which
 costs area and SLVT cells (run record ``place_run03.rst``). The flow keeps
 them as an option, ``FLOW_CONFIG=guides.mk``.
 
-==========================  ===========================================  =================
-Pins                        Edge                                         Layer
-==========================  ===========================================  =================
-``op_valid``, ``op_data``   north, west end                              M5
-``opa_data``, ``opb_data``  north, middle                                M5
-``res_valid``, ``res_data`` north, east part                             M5
-``reg_*``, ``rst_n``,       west                                         M4
+============================  ===========================================  =================
+Pins                          Edge                                         Layer
+============================  ===========================================  =================
+``op_valid``, ``op_data``     north, west end                              M5
+``opa_data``, ``opb_data``    north, middle                                M5
+``res_valid``, ``res_data``   north, east part                             M5
+``reg_*``, ``rst_n``,         west                                         M4
 ``scan_*``
-``clk``                     west, south end                              M4
-==========================  ===========================================  =================
+``clk``                       west, south end                              M4
+============================  ===========================================  =================
 
 Signals route on M1 to M7. The operand broadcast runs east and west on M4 and
 M6, and the crossbar and result wires run north and south on M5 and M7
@@ -462,8 +463,9 @@ The farthest sinks lie about 340 um of Manhattan distance from the root. At
 the slow corner a trunk stage of BUFx16f and M5 wire costs about 0.5 ps per
 um, so the gates of the far banks, about 240 um from the pin, see the clock
 at about 245 ps, and the gate and the two levels below it add another 130 to
-160 ps. The trunk therefore misses the 350 ps limit by about 45 ps, against
-135 ps for the stock tree (run record ``clock_trunk.rst``), and
+160 ps. The trunk therefore misses the 350 ps limit by 53 ps in run
+``release_eco2``, against 135 ps for the stock tree in ``final09`` (run
+records ``clock_trunk.rst`` and ``release.rst``), and
 ``signoff/pending`` lists the miss. The registers at the ports must also lie
 within 5% of the period (51 ps) of the mean clock arrival, because the port
 budgets count from that mean.

@@ -6,21 +6,21 @@ registers without enables, the scan port buffers named without brackets and
 the M8 straps at 0.544 um. Placement ran on 8 threads, as CI does, and the
 clock tree, routing and finishing on 14.
 
-==========================================  ===========  ===========
-Figure                                      final07      final09
-==========================================  ===========  ===========
-Synthesized cells                           68,421       68,705
-Synthesized cell area                       8,682.0 um2  8,696.7 um2
-Placement, setup WNS and TNS, slow corner   -2.2, -7.1   -2.2, -2.9
-Hold buffers from the clock tree step       3,690        4,048
-Insertion delay after the tree, slow        431.4 ps     466.9 ps
-Skew after the tree, slow                   54.2 ps      64.3 ps
-Global route, setup WNS and TNS, slow       -16.0, -68.4 -16.2, -26.3
-Global route, hold WNS, slow and fast       +15.8, +9.9  +19.1, +9.7
-Insertion delay at global route, slow       443.7 ps     484.6 ps
-Skew at global route, slow                  54.8 ps      71.8 ps
-Signal wire at global route                 625,756 um   576,102 um
-==========================================  ===========  ===========
+==========================================  ============  ============
+Figure                                      final07       final09
+==========================================  ============  ============
+Synthesized cells                           68,421        68,705
+Synthesized cell area                       8,682.0 um2   8,696.7 um2
+Placement, setup WNS and TNS, slow corner   -2.2, -7.1    -2.2, -2.9
+Hold buffers from the clock tree step       3,690         4,048
+Insertion delay after the tree, slow        431.4 ps      466.9 ps
+Skew after the tree, slow                   54.2 ps       64.3 ps
+Global route, setup WNS and TNS, slow       -16.0, -68.4  -16.2, -26.3
+Global route, hold WNS, slow and fast       +15.8, +9.9   +19.1, +9.7
+Insertion delay at global route, slow       443.7 ps      484.6 ps
+Skew at global route, slow                  54.8 ps       71.8 ps
+Signal wire at global route                 625,756 um    576,102 um
+==========================================  ============  ============
 
 The clock tree of ``final09`` swaps the trunk's SLVT repair buffers back to
 LVT, which the specification asks of clock buffers, and its insertion delay

@@ -87,3 +87,69 @@ Scan flush                         pass: all 16 chains of 566 or 567 flops
 Four-state reset                   pass
 Hand-off views                     written
 =================================  ===========================================================
+
+Second ECO round
+----------------
+
+The ECO's own report after the first round showed the hold miss, so the
+stage ran again on the clean run's database, ``make eco ECO_FROM=release_eco
+ECO_VARIANT=release_eco2 NUM_CORES=6`` at commit ``8317f00``. That commit
+lets the ECO skip an SRAM whose clock leaf drives it alone, as the first
+round leaves it, and makes ``make signoff`` run the two rounds in turn. On
+extracted parasitics the hold repair, with its 10 ps margin, changed 242
+cells and rerouted 183 nets in 20 minutes, with no routing violation left::
+
+    ECO, rerouted, slow corner: setup WNS 10.4 ps TNS 0.0 ps; hold WNS 13.5 ps TNS 0.0 ps;
+    ECO, rerouted, fast corner: setup WNS 151.6 ps TNS 0.0 ps; hold WNS 10.0 ps TNS 0.0 ps;
+
+``scripts/signoff_all.sh release_eco2 14`` then ran the whole sign-off with
+``--record`` in the project's checkout, with the lock compared, and every own
+check. It took 872 s::
+
+    PASS  slack        36 of 36 items passed, 115 s
+    PASS  clocks       10 of 10 items passed, 535 s
+    SIGNOFF PASS mxu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================  ===================================================
+Figure                             ``release_eco2``
+=================================  ===================================================
+Setup slack, ``func``, SS TT FF    +11.1, +176.2, +253.1 ps
+Hold slack, ``func``, SS TT FF     +23.9, +16.5, +10.0 ps
+Setup slack, ``shift``, SS         +5.42 ns
+Clock, sign-off                    mean arrival 289.6 ps at SS, skew 65.1 ps,
+                                   port skew 39.7 ps, pin slew 23.0 ps at TT
+Power, IR drop                     100.8 mW, 1.31% (9.1 mV)
+DRC, LVS, routing                  0 markers outside the stock rules, pass,
+                                   458,987 um of signal wire
+Own clock report, slow corner      insertion 403.1 ps (miss), skew 79.5 ps
+SLVT share                         19.4%
+Floorplan, scan flush, reset       pass, pass, pass
+=================================  ===================================================
+
+The sign-off's figures in ``runs/signoff.csv`` are now those of this run.
+The own clock report takes the latest arrival at every flop and SRAM clock
+pin, while the sign-off's clock figures take the mean, which is why the two
+differ.
+
+Worst paths
+-----------
+
+.. image:: release_eco2.png
+   :width: 800
+   :alt: Routed block release_eco2 by unit, with the worst setup and hold paths drawn in black
+
+The picture shows ``release_eco2`` by unit, in the colours of the README's
+picture, with the sign-off's worst path at SS (setup) and FF (hold) drawn
+from cell to cell.
+
+=====  ======  ==========  ==========================================================================
+Check  Corner  Slack       Path
+=====  ======  ==========  ==========================================================================
+setup  SS      +11.1 ps    ``u_sequencer.busy_count[2][0]`` to
+                           ``u_array.column_slice[0].staging.element_v[21]``, across the array band
+hold   FF      +10.0 ps    ``u_banks[12].u_bank.sum_data[29]`` to the bank's SRAM ``wdata_in[29]``
+=====  ======  ==========  ==========================================================================
+
+The setup path runs from the sequencer's issue counters in the northwest to
+the staging registers of column 0, which the flat placement holds east of
+the middle (``unit_floorplan`` in ``signoff/pending``).

@@ -6,13 +6,13 @@ corner, each in a flow variant of its own, with the settings of commit
 ``f6f78eb`` (ABC target 1017 ps, no Booth encoding). ``scripts/cell_count.py``
 read each ``synth_stat.txt``.
 
-=======  =========  ====================  =====  ===========  ===========  ==============
+=======  =========  =====================  =====  ===========  ===========  ==============
 Columns  Cells      Without buffers, ties  Flops  Clock gates  SLVT cells   Cell area
-=======  =========  ====================  =====  ===========  ===========  ==============
-3        61,293     57,234                8,604  19           10,713       8,003.6 um2
-4        67,659     63,179                8,960  20           10,865       8,869.3 um2
-5        75,642     70,637                9,508  21           12,005       9,709.8 um2
-=======  =========  ====================  =====  ===========  ===========  ==============
+=======  =========  =====================  =====  ===========  ===========  ==============
+3        61,293     57,234                 8,604  19           10,713       8,003.6 um2
+4        67,659     63,179                 8,960  20           10,865       8,869.3 um2
+5        75,642     70,637                 9,508  21           12,005       9,709.8 um2
+=======  =========  =====================  =====  ===========  ===========  ==============
 
 Three columns miss the Gram target (6,144 cycles) and five need an issue rate
 that rule I1 does not allow, so ``COLUMNS = 4`` stands, as the specification
