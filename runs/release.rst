@@ -150,6 +150,6 @@ setup  SS      +11.1 ps    ``u_sequencer.busy_count[2][0]`` to
 hold   FF      +10.0 ps    ``u_banks[12].u_bank.sum_data[29]`` to the bank's SRAM ``wdata_in[29]``
 =====  ======  ==========  ==========================================================================
 
-The setup path runs from the sequencer's issue counters in the northwest to
+The setup path runs from the sequencer's busy counters in the northwest to
 the staging registers of column 0, which the flat placement holds east of
 the middle (``unit_floorplan`` in ``signoff/pending``).
