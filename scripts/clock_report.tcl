@@ -3,7 +3,8 @@
 # Covers every flop clock pin and every macro clock pin, against
 # CLOCK_MAX_LATENCY (350 ps) and CLOCK_MAX_SKEW (80 ps). Sourced in the flow it
 # reports on the loaded design; run alone (make clock-report) it reads
-# CLOCK_ODB and the SDC beside it, and exits 1 on a miss.
+# CLOCK_ODB, the SDC beside it and the extracted SPEF beside it if there is
+# one, and exits 1 on a miss.
 
 set max_latency 350.0
 if { [info exists ::env(CLOCK_MAX_LATENCY)] } {
@@ -26,7 +27,14 @@ if { $standalone } {
   read_sdc $sdc_file
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
-  if { [grt::have_routes] } {
+  set spef_file [file rootname $odb_file].spef
+  if { [file exists $spef_file] } {
+    # Routed, the flow's extraction sits beside the database.
+    puts "clock-report: reading $spef_file"
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef_file
+    }
+  } elseif { [grt::have_routes] } {
     estimate_parasitics -global_routing
   } else {
     # Unrouted, the tree is estimated on M5 as it was built.
