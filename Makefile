@@ -39,7 +39,7 @@ PLACED = $(RESULTS)/3_place.odb
 CHECK_ODB ?= $(PLACED)
 TRIALS = 3 4 5
 
-.PHONY: vectors synth floorplan place gpl check-floorplan trial bench early xprop scan ci \
+.PHONY: vectors synth floorplan place gpl check-floorplan trial bench early xprop scan negative ci \
 	$(addprefix trial-,$(TRIALS))
 
 vectors:
@@ -66,10 +66,12 @@ place: $(TOOLS)/yosys
 gpl: $(TOOLS)/yosys
 	$(ORFS) 3_3_place_gp
 
+CHECK_LOG ?= check_floorplan
+
 check-floorplan:
 	$(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-		RUN_LOG_NAME_STEM=check_floorplan \
+		RUN_LOG_NAME_STEM=$(CHECK_LOG) \
 		CHECK_ODB=$(abspath $(CHECK_ODB))
 
 # Synthesize each legal column count in a variant of its own.
@@ -100,9 +102,22 @@ SCAN_ODB ?= $(PLACED)
 scan:
 	scripts/scan_flush.sh $(SCAN_ODB) $(RESULTS)/scan_chains.txt
 
+# Show that each own check fails on a spoiled copy of its input. The groups
+# run side by side, and each prints its lines when it ends.
+NEGATIVE_GROUPS = floorplan scan slvt clock xprop
+
+.PHONY: $(addprefix negative-,$(NEGATIVE_GROUPS))
+
+negative:
+	$(MAKE) -k -j5 --output-sync=target $(addprefix negative-,$(NEGATIVE_GROUPS))
+
+$(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
+	scripts/negative_checks.sh $(FLOW_VARIANT) $*
+
 # Continuous integration: generated cases up to date, model checks, bench,
 # mutants and coverage, the flow through placement with its early sign-off,
-# the floorplan and scan checks, and the four-state reset run.
+# the floorplan and scan checks, the four-state reset run, and the own checks
+# on spoiled inputs.
 ci:
 	python3 model/make_cases.py
 	git diff --exit-code -- tests/cases
@@ -113,6 +128,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) scan
 	$(MAKE) xprop
+	$(MAKE) negative
 
 # Clock tree, routing and layout
 # A variant may start from another's placed database: PLACE_FROM names that

@@ -119,3 +119,37 @@ Plusargs                Run
 Each run reads ``tests/cases/<test>.txt``, has a watchdog, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 seconds
 in Verilator.
+
+Own checks
+----------
+
+Besides the sign-off command, the project checks the flow's databases with
+scripts of its own. ``make ci`` runs them on the placed database, and
+``make signoff`` on the final one. ``make negative`` then runs each of them
+on a spoiled copy of its input, which ``tests/negative/`` writes, and passes
+only when every check fails there with the miss that the fault causes. CI
+runs it after placement.
+
+============================  ========================  ============================================  ====================================
+Check                         Command                   Spoiled input                                 Expected misses
+============================  ========================  ============================================  ====================================
+Utilization and floorplan     ``make check-floorplan``  Banks 11 and 15 removed, bank 0 moved 1 um    ``utilization``, ``macro count``,
+                                                        east, the cells of channel 1 moved into       ``macro edges``, ``channel 0``,
+                                                        channel 0 and those of band quarter 1 into    ``band quarter 0``
+                                                        band quarter 0
+Scan chains in the database   ``make check-floorplan``  The scan input of one stitched flop opened    ``scan chains``
+Scan flush                    ``make scan``             The same database                             Chains that differ from the order
+                                                                                                      file, ``SCAN FAIL``
+SLVT share                    ``make vt-report``        Every cell that has an SLVT twin swapped      ``SLVT share`` over 32%
+                                                        to it
+Clock insertion delay, skew   ``make clock-report``     The placed database, which has no clock       Insertion delay at the slow corner
+                                                        tree
+Four-state reset              ``make xprop``            The synthesized netlist with the D input of   ``reg_ack unknown``, ``XPROP FAIL``
+                                                        the ``reg_ack`` flop tied to ``1'bx``
+============================  ========================  ============================================  ====================================
+
+The utilization check counts the synthesized cells, the taps and the macros
+over the core and must lie between 47% and 49%. Each bank channel and each
+quarter of the array band, counted from the halo above the highest macro,
+may be filled to at most 60% by the cells whose centres lie in it, because
+the plan sizes the channels and the column strips for about that fill.

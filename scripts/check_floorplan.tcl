@@ -233,22 +233,55 @@ foreach inst [$block getInsts] {
 check "keep-outs" [expr { [llength $intruders] == 0 }] \
   "[llength $intruders] cells in halos or blockages[expr { [llength $intruders] ? ": [lrange $intruders 0 4]" : "" }]"
 
-# Channels: how full their rows are
+# Channels and band quarters: how full their rows are
+# The plan sizes each bank channel and each column strip of the array band for
+# about 60% of its rows, so that hold buffers and repair still find room.
+set max_fill 60.0
+
+# List each standard cell's centre and area once
+set centres {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [is_filler $master] || ![$inst isPlaced] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend centres [expr { ([um [$box xMin]] + [um [$box xMax]]) / 2.0 }] \
+    [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2.0 }] [area_um2 $master]
+}
+
+# Sum the cells whose centres lie in a box, as a share of its area
+proc fill_pct { x0 y0 x1 y1 } {
+  global centres
+  set used 0.0
+  foreach { x y area } $centres {
+    if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+      set used [expr { $used + $area }]
+    }
+  }
+  return [expr { 100.0 * $used / (($x1 - $x0) * ($y1 - $y0)) }]
+}
+
 for { set group 0 } { $group < 4 } { incr group } {
   set x0 [expr { [lindex $groups $group 1] + $halo_x }]
   set x1 [expr { [lindex $groups $group 2] - $halo_x }]
-  set y0 $core_y0
   set y1 [expr { [lindex [dict get $boxes [expr { 4 * $group + 2 }]] 3] }]
-  set used 0.0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set master [$inst getMaster]
-    if { ![$master isBlock] && ![is_filler $master] && [overlaps $box $x0 $y0 $x1 $y1] } {
-      set used [expr { $used + [area_um2 $master] }]
-    }
-  }
-  puts "check: channel $group [format %.2f [expr { $x1 - $x0 }]] um of rows,\
-    [format %.1f [expr { 100.0 * $used / (($x1 - $x0) * ($y1 - $y0)) }]]% used"
+  set fill [fill_pct $x0 $core_y0 $x1 $y1]
+  check "channel $group" [expr { $fill <= $max_fill }] \
+    "[format %.2f [expr { $x1 - $x0 }]] um of rows, [format %.1f $fill]% used, limit [format %.0f $max_fill]%"
+}
+
+# Measure the band from the halo above the highest macro
+set band_y0 $core_y0
+dict for {bank box} $boxes {
+  set band_y0 [expr { max($band_y0, [lindex $box 3] + $halo_y) }]
+}
+set quarter_width [expr { ($core_x1 - $core_x0) / 4.0 }]
+for { set quarter 0 } { $quarter < 4 } { incr quarter } {
+  set x0 [expr { $core_x0 + $quarter * $quarter_width }]
+  set fill [fill_pct $x0 $band_y0 [expr { $x0 + $quarter_width }] $core_y1]
+  check "band quarter $quarter" [expr { $fill <= $max_fill }] \
+    "[format %.1f $x0] to [format %.1f [expr { $x0 + $quarter_width }]] um from the west, [format %.1f $fill]% used, limit [format %.0f $max_fill]%"
 }
 
 # Pins: north for operations, operands and results; west for the rest

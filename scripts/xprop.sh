@@ -10,7 +10,7 @@ NETLIST=${1:-}
 COLUMNS=${COLUMNS:-4}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-WORK=build/xprop
+WORK=${XPROP_WORK:-build/xprop}
 BENCH=tests/xprop/mxu_xprop_tb.v
 MACRO_MODEL=tb/models/fakeregfile_128x64.sv
 CELL_MODELS=$FLOW_HOME/platforms/asap7/verilog/stdcell
