@@ -95,15 +95,18 @@ the first review and rows S1 to S3 from a second review of the plan.
        the group multiplexer (96% of the rows after halos).
      - medium
      - Channels of about 21 um, sized from their contents.
-     - First placement, with the utilization of each channel reported by
-       ``make check-floorplan``.
+     - ``make check-floorplan`` on the placed and final databases, which
+       holds each channel to 60% fill (55.1% to 56.7% on the ``base``
+       placement).
    * - R11
      - The west quarter of the array band held column 0, the rotation unit,
        the sequencer and the register block, filled to 91%.
      - medium
      - The rotation unit sits between columns 1 and 2, and each column strip
        is sized from its cells.
-     - First placement, its density and layout picture.
+     - ``make check-floorplan``, which holds each quarter of the array band
+       to 60% fill (45.2% to 56.8% on the ``base`` placement), and the
+       layout picture.
    * - R12
      - The locked ceiling of 106,000 cells lets a netlist three times the
        planned size pass the size check.
