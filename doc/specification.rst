@@ -57,7 +57,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``025d5df``, the last change to ``rtl/``. The
-full run ``final09``, the sign-off run ``release`` from a clean checkout and
+full run ``final09``, the sign-off runs ``release`` from clean checkouts and
 their sign-offs called for no RTL change. From freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and is recorded under ``runs/`` with that
 reason. The outline was fixed at freeze (see `Floorplan`_).
@@ -466,11 +466,13 @@ The farthest sinks lie about 340 um of Manhattan distance from the root. At
 the slow corner a trunk stage of LVT BUFx16f and M5 wire costs about 0.5 ps
 per um. At the tree stage the gates of the far banks, about 240 um from the
 pin, were estimated to see the clock at about 245 ps, and the gate and the
-two levels below it to add another 130 to 160 ps. Built in LVT, the routed tree of run ``release_eco2`` reached
-its latest sink at 357.8 ps, 8 ps over the limit. The ECO stage therefore
-moves the 1,402 buffers and gates of the tree to their SLVT twins, which
-brought the latest sink to 308.4 ps with 71.1 ps of skew in run
-``release_eco3`` and raised the SLVT share from 19.4% to 21.3% (run record
-``clock_slvt.rst``). The registers at the ports must also lie
+two levels below it to add another 130 to 160 ps. Built in LVT, the routed
+tree of run ``release_eco2`` at commit ``8317f00`` reached its latest sink
+at 357.8 ps, 8 ps over the limit. The ECO stage therefore moves the
+buffers and gates of the tree to their SLVT twins. In the clean sign-off
+run of commit ``99e51e0`` it moved 1,386 of them, and the latest sink of
+``release_eco2`` arrives at 308.4 ps with 71.1 ps of skew, with an SLVT
+share of 21.3% (run records ``clock_slvt.rst`` and
+``signoff_release.rst``). The registers at the ports must also lie
 within 5% of the period (51 ps) of the mean clock arrival, because the port
 budgets count from that mean.

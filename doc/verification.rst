@@ -120,6 +120,15 @@ Each run reads ``tests/cases/<test>.txt``, has a watchdog, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 seconds
 in Verilator.
 
+The sign-off draws 30 mutants of the whole design and 20 of its control
+logic on each run. In the clean sign-off run of commit ``99e51e0`` one
+mutant survived. It makes the rotation unit read the pivot element ``b``
+from stage 5 of its delay line instead of stage 7, which differs only when
+a second ``PIVOT`` follows within two cycles. The second ``PIVOT`` then
+replaces the coefficients before rule I5 lets a ``ROT`` use them, so no
+legal sequence of operations appears to expose it. This is an argument, not
+a proof, and no case was added for it (run record ``signoff_release.rst``).
+
 Own checks
 ----------
 

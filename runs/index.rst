@@ -28,6 +28,8 @@ release     92cc75a   global route        -3.4       -26.3        +2.0    none  
 release     92cc75a   GDS, ECO, sign-off  +11.1      0            -5.9    none       0      8,696.7      ``release.rst``
 release     8317f00   second ECO round    +11.1      0            +10.0   none       0      8,696.7      ``release.rst``
 release     46958bd   SLVT clock ECO      +15.5      0            +10.5   none       0      8,696.7      ``clock_slvt.rst``
+release     99e51e0   GDS, two ECOs,      +15.7      0            +9.9    none       0      8,696.7      ``signoff_release.rst``
+                      sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of

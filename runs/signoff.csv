@@ -2,15 +2,15 @@ name,figure,value
 mxu,bench_accumulate_cycles,4
 mxu,bench_bank_read_cycles,6
 mxu,bench_gram_cycles,4096
-mxu,cell_area_um2,10412
+mxu,cell_area_um2,10404.9
 mxu,core_area_um2,27501.1
 mxu,die_area_um2,28983.6
 mxu,excepted_endpoints,0
 mxu,exceptions,1
-mxu,hold_slack_ns,0.009993
+mxu,hold_slack_ns,0.009884
 mxu,period_ns,1.01725
-mxu,power_mw,100.794
-mxu,setup_slack_ns,0.011064
+mxu,power_mw,102.405
+mxu,setup_slack_ns,0.015746
 mxu,synth_cells,68705
 mxu,timed_endpoints,48604
-mxu,wire_length_um,458987
+mxu,wire_length_um,458855
