@@ -96,8 +96,9 @@ the first review and rows S1 to S3 from a second review of the plan.
      - medium
      - Channels of about 21 um, sized from their contents.
      - ``make check-floorplan`` on the placed and final databases, which
-       holds each channel to 60% fill (55.1% to 56.7% on the ``base``
-       placement).
+       holds each channel to 60% fill. The ``base`` placement fills them to
+       55.1% to 56.7%, and the final database of ``release_eco2`` to 63.2%
+       to 64.7%, a miss listed in ``signoff/pending``.
    * - R11
      - The west quarter of the array band held column 0, the rotation unit,
        the sequencer and the register block, filled to 91%.
@@ -105,8 +106,10 @@ the first review and rows S1 to S3 from a second review of the plan.
      - The rotation unit sits between columns 1 and 2, and each column strip
        is sized from its cells.
      - ``make check-floorplan``, which holds each quarter of the array band
-       to 60% fill (45.2% to 56.8% on the ``base`` placement), and the
-       layout picture.
+       to 60% fill, and the layout picture. The ``base`` placement fills the
+       quarters to 45.2% to 56.8%, and the final database of
+       ``release_eco2`` to 47.1% to 62.1%, a miss listed in
+       ``signoff/pending``.
    * - R12
      - The locked ceiling of 106,000 cells lets a netlist three times the
        planned size pass the size check.

@@ -58,9 +58,11 @@ The sign-off ran every check on ``release_eco2`` and wrote its figures to
 ``runs/signoff.csv``, which is committed as the command wrote it::
 
     PASS  slack        36 of 36 items passed, 312 s
-    PASS  mutants      2 of 2 items passed
-    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed, 1193 s
+            note: survivor 19 (all): rtl/mxu_rotation.sv:93: bit 1 of a constant inverted in 'pair_b[PAIR_DELAY]', in the logic of u_rotation.scale_part (Yosys's $memrd_v2, pin ADDR, bit 1 of 3)
+    PASS  drc          3 of 3 items passed, 1262 s
             note: the deck ran on 59 of the die's 294 windows; --seed draws others
+            note: 25116 markers lie in 18 rules that stock blocks break too, and are not judged
     SIGNOFF PASS mxu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` had nothing to compare in the clean clone, and ``record`` wrote the
@@ -173,9 +175,13 @@ hold   FF      +9.9 ps     ``u_banks[5].u_bank.sum_word[0]`` to the scan input o
 Not checked
 -----------
 
-The sign-off's DRC ran on 59 of the 294 windows of 10 um. A run of the
-flow's KLayout deck over the whole GDS of ``release`` was stopped after
-50 minutes in the front-end rules, so no full-die DRC exists. The SRAM
+The sign-off's DRC ran on 59 of the 294 windows of 10 um. Three more draws
+of 59 windows, ``signoff run signoff/mxu.toml -D variant=release_eco2
+--only drc --seed N`` with N of 2, 3 and 4, each passed with no marker
+outside the rules that stock blocks break. The draws may overlap, so at
+most 236 windows were checked. A run of the flow's KLayout deck over the
+whole GDS of ``release`` was stopped after 50 minutes in the front-end
+rules, so no full-die DRC exists. The SRAM
 macro has a typical timing view only, so every figure that depends on it
 is an estimate.
 
