@@ -80,3 +80,8 @@ max = 7
 [[goal]]
 figure = "bench_accumulate_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+min = 28983.5
+max = 28983.7
