@@ -122,12 +122,51 @@ in Verilator.
 
 The sign-off draws 30 mutants of the whole design and 20 of its control
 logic on each run. In the clean sign-off run of commit ``99e51e0`` one
-mutant survived. It makes the rotation unit read the pivot element ``b``
-from stage 5 of its delay line instead of stage 7, which differs only when
-a second ``PIVOT`` follows within two cycles. The second ``PIVOT`` then
-replaces the coefficients before rule I5 lets a ``ROT`` use them, so no
-legal sequence of operations appears to expose it. This is an argument, not
-a proof, and no case was added for it (run record ``signoff_release.rst``).
+mutant survived (run record ``signoff_release.rst``). It inverts bit 1 of
+the stage index in ``pair_b[PAIR_DELAY]`` on line 93 of
+``rtl/mxu_rotation.sv``, so that the scaling stage reads the pivot element
+``b`` from stage 5 of the pair delay line instead of stage 7.
+
+The ``rotation`` case ends with a section aimed at it. The section presents
+``PIVOT``, ``PIVOT`` and ``ROT`` at every pair of spacings from 2 to 17
+cycles between the two ``PIVOT`` operations and from 16 to 19 cycles between
+the second ``PIVOT`` and the ``ROT``, which gives 64 sequences. The two
+``PIVOT`` operations of a sequence carry different random pairs, with no
+element zero. Every free cycle between the first ``PIVOT`` and the ``ROT``
+carries a ``READ`` with fresh random operands, so the operand ports never
+rest at zero there. The ``ROT`` words are read back and checked against the
+model.
+
+The section does not kill the mutant. The bench was run on a copy of the
+repository with the mutation made by hand, on line 93 and then in turn on
+lines 91, 92 and 94, which read the other parts of the pair. Every run of
+every copy ended with ``BENCH PASS``. The mutant cannot be reached from the
+ports, for the following reason. For a ``PIVOT`` presented in cycle *t*:
+
+#. The sequencer accepts it at edge *t + 1*, and stage 0 of the delay line
+   loads the pair at that edge. Stage 0 loads for an accepted ``PIVOT``
+   and at no other edge.
+#. Stage 7 holds the pair from edge *t + 8*. The scaling stage registers it
+   at edge *t + 9*, and the coefficients load at edge *t + 10*.
+#. At edge *t + 9* stage 5 holds what stage 0 held after edge *t + 3*. The
+   two stages differ only if a ``PIVOT`` presented in cycle *t + 1* or
+   *t + 2* was accepted. Rule I1 drops one in cycle *t + 1*, so only a
+   second ``PIVOT`` in cycle *t + 2* with another pair makes them differ.
+#. The wrong coefficients of the first ``PIVOT`` then hold in cycles
+   *t + 11* and *t + 12* only, because the second ``PIVOT`` loads its own
+   at edge *t + 12*. A ``ROT`` presented in cycle *u* copies the
+   coefficients at edge *u + 1*, so only a ``ROT`` presented in cycle
+   *t + 10* or *t + 11* would see them. Rule I5 drops such a ``ROT``.
+#. The second ``PIVOT`` computes right coefficients unless a third follows
+   in cycle *t + 4*, and so on. The last ``PIVOT`` of such a chain is
+   always right, and rule I5 holds every ``ROT`` until 16 cycles after it.
+
+A dropped ``PIVOT`` does not load the delay line. A reset clears the valid
+bits of the rotation pipeline and returns the coefficients to ``Ca = 1`` and
+``Cb = 0``. So sequences that break the issue rules or contain resets cannot
+expose the mutant either. The same argument covers lines 91, 92 and 94. This
+is argued and not proved. The bench runs on the mutated copies show only
+that the 64 sequences of the ``rotation`` case do not tell the mutant apart.
 
 Own checks
 ----------

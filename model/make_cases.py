@@ -37,6 +37,12 @@ BANK_MAP_PLANE = [0xC840, 0xD951, 0xEA62, 0xFB73]
 
 LARGEST = (-2048, 2047)
 
+# Rule I1 sets the shortest gap between two PIVOTs and rule I5 the shortest
+# gap from a PIVOT to a ROT. From a gap of 17 on, the first PIVOT has loaded
+# its coefficients before the second is sampled.
+PIVOT_GAPS = range(2, PIVOT_TO_ROT + 2)
+ROT_GAPS = range(PIVOT_TO_ROT, PIVOT_TO_ROT + 4)
+
 
 def random_element(rng):
     return (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
@@ -55,6 +61,15 @@ def nonzero_elements(rng):
 
 def largest_elements(rng):
     return [(rng.choice(LARGEST), rng.choice(LARGEST)) for _ in range(mxu_model.ELEMENTS)]
+
+
+def nonzero_random_elements(rng):
+    elements = random_elements(rng)
+    for index, element in enumerate(elements):
+        while element == (0, 0):
+            element = random_element(rng)
+        elements[index] = element
+    return elements
 
 
 def gram_chain(case, cycle, columns, start, register_set, offset, rng):
@@ -156,9 +171,52 @@ def build_workload():
 
 # Rotation
 
+def pivot_operands(rng, previous):
+    """Draw a PIVOT's operands and index whose coefficients differ from those of PREVIOUS."""
+    while True:
+        pivot = rng.randrange(mxu_model.ELEMENTS)
+        a_elements = nonzero_random_elements(rng)
+        b_elements = nonzero_random_elements(rng)
+        coefficients = mxu_model.rotation_coefficients(a_elements[pivot], b_elements[pivot])
+        if coefficients != previous:
+            return pivot, a_elements, b_elements, coefficients
+
+
+def add_pivot_pairs(case, cycle, rng, cursor, rot_and_read):
+    """Present PIVOT, PIVOT and ROT at every pair of spacings; return the next free cycle.
+
+    Every free cycle between the first PIVOT and the ROT carries a READ with
+    fresh operands, so that the operand ports never rest at zero there."""
+    print(f"make_cases: rotation, PIVOT gaps {PIVOT_GAPS[0]} to {PIVOT_GAPS[-1]}, "
+          f"ROT gaps {ROT_GAPS[0]} to {ROT_GAPS[-1]}", flush=True)
+    for pivot_gap in PIVOT_GAPS:
+        for rot_gap in ROT_GAPS:
+            # Present both PIVOTs and the ROT
+            first = pivot_operands(rng, None)
+            second = pivot_operands(rng, first[3])
+            second_cycle = cycle + pivot_gap
+            rot_cycle = second_cycle + rot_gap
+            case.pivot(cycle, *first[:3])
+            case.pivot(second_cycle, *second[:3])
+
+            # Fill the free cycles with READs of the last ROT's words
+            words = [(cursor[0] - 4 + k) % mxu_model.WORDS for k in range(4)]
+            for index, read_cycle in enumerate(range(cycle + 1, rot_cycle)):
+                if case.is_free(read_cycle):
+                    a_elements = nonzero_random_elements(rng)
+                    b_elements = nonzero_random_elements(rng)
+                    case.op(read_cycle, mxu_model.encode_read(words[index % 4], [0] * mxu_model.LANES),
+                            mxu_model.pack_elements(a_elements), mxu_model.pack_elements(b_elements))
+
+            # Rotate with the second PIVOT's coefficients and read the words
+            operands = [(nonzero_random_elements(rng), nonzero_random_elements(rng))]
+            cycle = rot_and_read(rot_cycle, 1, 0, operands)
+    return cycle
+
+
 def build_rotation():
     rng = random.Random(0x524F54)
-    case = CaseBuilder("rotation", "PIVOT and ROT sequences at rounding shifts 0, 10, 12 and 31")
+    case = CaseBuilder("rotation", "PIVOT and ROT sequences at rounding shifts 0, 10, 12 and 31, PIVOT pairs at every spacing")
     cursor = [0, 0]
     shift = 10
 
@@ -233,6 +291,9 @@ def build_rotation():
     cycle = case.request(cycle, 1, REG_TILE_BASE1, 126)
     cursor[1] = 0
     cycle = rot_and_read(cycle, 2, 1, [(random_elements(rng), random_elements(rng)) for _ in range(2)], read_base=126)
+
+    # Follow each PIVOT by a second PIVOT and a ROT at every spacing
+    cycle = add_pivot_pairs(case, cycle, random.Random(0x504950), cursor, rot_and_read)
 
     case.simulate(cycle + 8)
     return case
