@@ -43,6 +43,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS         = -noabc -booth
 export ADDER_MAP_FILE     =
 
+# The rotation unit's pivot pair delay lines become registers before the
+# memory passes can merge them, so that they keep their RTL names.
+export SYNTH_CANONICALIZE_TCL = $(MXU_FLOW)/synth_names.tcl
+
 # ABC maps with its classic delay-driven mapper (the flow calls this the area
 # script). The default script's structural mapper ignores the delay target
 # and turned every bank adder into a ripple chain of MAJ cells, 143 ps short
@@ -103,13 +107,14 @@ export MAX_ROUTING_LAYER = M7
 # PRE_CTS_TCL splits the large clock gates, builds the trunk from the clk pin
 # to the gates and the register taps, and names the nets below them to the
 # tree builder, which adds -clk_nets to CTS_ARGS. The trees are built from
-# large LVT buffers with their wires estimated on M5. POST_CTS_TCL hangs the
-# SRAM clock pins, pads the early branches, gives the trunk its own rule
+# large SLVT buffers with their wires estimated on M5, so that balancing, hold
+# repair and routing see the delays that the block signs off with. POST_CTS_TCL
+# hangs the SRAM clock pins, pads the early branches, gives the trunk its own rule
 # (CTS_ARGS leaves out the builder's) and repairs timing at both corners,
 # once the port budgets count from the built tree. MXU_SDC carries the SDC's
 # path past the stage, which unsets SDC_FILE. Each SRAM input needs about
 # 50 ps of hold at every corner.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(MXU_FLOW)/cts_setup.tcl

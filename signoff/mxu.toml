@@ -43,9 +43,5 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register holds more than 16 bits, so reg_wdata above bit 15 is ignored, as the interface's register map states"
 
-[[retimed]]
-registers = ["u_rotation.pair_a*", "u_rotation.pair_b*"]
-reason = "synthesis maps the rotation unit's unpacked pivot-pair pipeline to one wide register and renames its bits, so the netlist's pair_a[0][25] is the RTL's pair_a[1][1]"
-
 [power]
 workload = "test=workload"
