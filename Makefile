@@ -217,15 +217,13 @@ views:
 		VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEW_DIR))
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/mxu.gds
 
-# Build from a clean checkout to GDS, repair the routed database by two
-# rounds of the ECO stage, then run the sign-off and the project's own checks
-# on the result. The first round's rerouting can leave a few hold misses of a
-# few ps, which the second round, on extracted parasitics, repairs.
+# Build from a clean checkout to GDS, repair what the routed database still
+# misses by one round of the ECO stage, then run the sign-off and the
+# project's own checks on the result.
 signoff:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
-	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT)_eco ECO_VARIANT=$(FLOW_VARIANT)_eco2
-	scripts/signoff_all.sh $(FLOW_VARIANT)_eco2 $(NUM_CORES)
+	scripts/signoff_all.sh $(FLOW_VARIANT)_eco $(NUM_CORES)

@@ -7,13 +7,13 @@
 # spread before the latest branch gets delay buffers at its clock input.
 
 set block [ord::get_db_block]
-set delay_cell BUFx4f_ASAP7_75t_L
+set delay_cell BUFx4f_ASAP7_75t_SL
 
 # Keep each branch within this spread of the latest
 # The skew limit is 80 ps, a branch's own spread is up to 30 ps and one
-# delay buffer is about 20 ps at the slow corner.
+# SLVT delay buffer is about 17 ps at the slow corner.
 set allowed_spread 45.0
-set delay_step 20.0
+set delay_step 17.0
 
 proc slow_arrival { pin } {
   set latest -1e30

@@ -74,7 +74,7 @@ proc group_by_place { items count } {
 
 # Insert a trunk buffer and return the name of the net it drives
 # insert_buffer appends a number to the names it is given.
-proc insert_trunk_buffer { net_name load_pins location buffer_name { cell BUFx16f_ASAP7_75t_L } } {
+proc insert_trunk_buffer { net_name load_pins location buffer_name { cell BUFx16f_ASAP7_75t_SL } } {
   insert_buffer -buffer_cell $cell -net $net_name -load_pins $load_pins \
     -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
   return [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getName]
@@ -170,7 +170,7 @@ set register_groups [group_by_place $register_items \
 foreach group $register_groups index [lsearch -all $register_groups *] {
   set center [centroid [lmap item $group { lrange $item 1 2 }]]
   lappend tree_nets [insert_trunk_buffer clk [lmap item $group { lindex $item 0 }] $center \
-    clk_register_tap_$index BUFx24_ASAP7_75t_L]
+    clk_register_tap_$index BUFx24_ASAP7_75t_SL]
   puts [format "Clock trunk: register tap %d at (%.1f, %.1f) drives %d registers" \
     $index {*}$center [llength $group]]
 }

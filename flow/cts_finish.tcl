@@ -30,8 +30,14 @@ proc buffer_outputs { inst } {
 }
 
 # Hang the macro clock pins on the register tree
-# Each pin joins the leaf net, below its own clock gate, whose driver is
-# nearest, so that the bank is clocked with the registers beside it.
+# Each SRAM clock pin joins the net one level above the register leaf,
+# below its own clock gate, whose driver is nearest. The SRAM is then clocked
+# one leaf buffer, about 20 ps at the slow corner, ahead of the registers
+# beside it, at the early end of the registers' window. Each SRAM input needs
+# 50 ps of hold, so this takes that much off every input's hold repair and
+# gives it to the read path's setup. The write data come from a register a
+# short hop away and give up the same amount. Off the leaf, the two pins
+# (25 fF each) no longer slow the registers' clock either.
 set hung 0
 foreach entry $::mxu_macro_clock_pins {
   lassign $entry inst_name pin net_name
@@ -48,7 +54,7 @@ foreach entry $::mxu_macro_clock_pins {
       set load_inst [$load getInst]
       if { [is_buffer $load_inst] } {
         lappend pending {*}[buffer_outputs $load_inst]
-      } else {
+      } elseif { ![[$load_inst getMaster] isBlock] } {
         set leaf 1
       }
     }
@@ -62,19 +68,24 @@ foreach entry $::mxu_macro_clock_pins {
       }
     }
   }
-  $iterm connect $best
+  set tap $best
+  set leaf_driver [[$best getFirstOutput] getInst]
+  if { [is_buffer $leaf_driver] } {
+    set tap [[$leaf_driver findITerm A] getNet]
+  }
+  $iterm connect $tap
   incr hung
-  puts [format "CTS finish: %s/%s on %s, driver %.1f um away" $inst_name $pin [$best getName] \
-    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  puts [format "CTS finish: %s/%s on %s above leaf %s, leaf driver %.1f um away" $inst_name $pin \
+    [$tap getName] [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }
-puts "CTS finish: $hung macro clock pins on the register tree"
+puts "CTS finish: $hung macro clock pins one level above the register leaves"
 
-# Keep every clock buffer LVT
+# Keep every clock buffer SLVT
 # The tree builder's long-wire repair picks buffers of any threshold.
-proc make_lvt { inst } {
+proc make_slvt { inst } {
   set name [[$inst getMaster] getName]
-  if { [regsub {_(R|SL)$} $name _L lvt_name] } {
-    $inst swapMaster [[ord::get_db] findMaster $lvt_name]
+  if { [regsub {_(R|L)$} $name _SL slvt_name] } {
+    $inst swapMaster [[ord::get_db] findMaster $slvt_name]
     return 1
   }
   return 0
@@ -94,7 +105,7 @@ while { [llength $pending] } {
     set load_inst [$load getInst]
     set master [[$load_inst getMaster] getName]
     if { [is_buffer $load_inst] } {
-      incr swapped [make_lvt $load_inst]
+      incr swapped [make_slvt $load_inst]
       lappend pending {*}[buffer_outputs $load_inst]
     } elseif { [string match ICG* $master] } {
       lappend pending [[$load_inst findITerm GCLK] getNet]
@@ -107,7 +118,7 @@ while { [llength $pending] } {
     incr trunk
   }
 }
-puts "CTS finish: double spacing on $trunk trunk nets, $swapped clock buffers made LVT"
+puts "CTS finish: double spacing on $trunk trunk nets, $swapped clock buffers made SLVT"
 
 # Read the constraints again against the built tree
 # The port budgets now count from the registers' mean clock arrival.

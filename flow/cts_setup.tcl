@@ -7,6 +7,19 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Build the clock gates from SLVT cells
+# The RTL instantiates the gates as RVT cells. The tree then sees the delays
+# it signs off with, and gate copies take the same master.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [string match ICG* $name] && [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin] } {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr gates_swapped
+  }
+}
+puts "CTS set-up: $gates_swapped clock gates moved to SLVT"
+
 # Move each clock gate to the centre of its registers
 set moved 0
 foreach inst [$block getInsts] {

@@ -101,38 +101,6 @@ foreach corner {slow fast} {
 report_slack "routed"
 report_slew "routed"
 
-# Move the clock tree to SLVT cells
-# The tree is built from LVT cells, and its latest sinks came out at 358 ps
-# against the 350 ps limit at the slow corner. An SLVT twin has the same
-# layout as its LVT cell, so the routed wires stay valid and the swap does
-# not count as a change below.
-set swapped 0
-set nets [list [[$block findBTerm clk] getNet]]
-while { [llength $nets] > 0 } {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} $name] } {
-      continue
-    }
-    if { [string match ICG* $name] && [[$iterm getMTerm] getName] ne "CLK" } {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-        lappend nets [$output getNet]
-      }
-    }
-    if { [regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin] } {
-      $inst swapMaster [[ord::get_db] findMaster $twin]
-      incr swapped
-    }
-  }
-}
-puts "ECO: $swapped clock tree cells moved to SLVT"
-report_slack "SLVT clock tree"
-
 # Note each cell's state
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -142,47 +110,6 @@ foreach inst [$block getInsts] {
 # Open the database for repair
 remove_fillers
 global_route -start_incremental
-
-# Give each SRAM's clock pins a leaf buffer of their own
-# The clock tree stage hangs both pins (25 fF each) on the nearest register
-# leaf, where they are three quarters of the load, and the registers there
-# saw up to 81 ps of clock slew at the typical corner. A copy of the leaf
-# buffer on the same parent net now drives the two pins alone.
-set split 0
-foreach macro [$block getInsts] {
-  if { ![[$macro getMaster] isBlock] } {
-    continue
-  }
-  regexp {\d+} [$macro getName] bank
-  set leaf [[$macro findITerm rclk] getNet]
-
-  # Skip a macro whose leaf drives it alone, as after an earlier round
-  set others 0
-  foreach iterm [$leaf getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getInst] ne $macro } {
-      incr others
-    }
-  }
-  if { $others == 0 } {
-    puts "ECO: [$macro getName] has a clock leaf of its own"
-    continue
-  }
-
-  set driver [[$leaf getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$bank]
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  set net [odb::dbNet_create $block clknet_sram_$bank]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach pin {rclk wclk} {
-    [$macro findITerm $pin] connect $net
-  }
-  puts "ECO: [$macro getName] clocked by [$buffer getName] beside [$driver getName]"
-  incr split
-}
-puts "ECO: $split SRAM clock buffers added"
 
 # Repair slew with margin
 # The repair estimates the nets it changes from placement, and routed wires
