@@ -113,10 +113,11 @@ export MAX_ROUTING_LAYER = M7
 # (CTS_ARGS leaves out the builder's) and repairs timing at both corners,
 # once the port budgets count from the built tree. MXU_SDC carries the SDC's
 # path past the stage, which unsets SDC_FILE. Each SRAM input needs about
-# 50 ps of hold at every corner.
+# 50 ps of hold at every corner. The builder's dummy loads, which pad light
+# leaves, took 0.5% to 0.8% of each bank channel's rows and are left out.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
+                                -apply_ndr none -buf_list {$(CTS_BUF_LIST)} -dont_use_dummy_load
 export PRE_CTS_TCL            = $(MXU_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(MXU_FLOW)/cts_finish.tcl
 export MXU_SDC                = $(MXU_FLOW)/mxu.sdc
