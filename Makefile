@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 COLUMNS ?= 4
 FLOW_VARIANT ?= base
-# flow/guides.mk keeps the unit hierarchy and steers placement by unit regions
+# Flow settings
 FLOW_CONFIG ?= config.mk
 WORK ?= build/flow
 RTL ?= rtl

@@ -359,8 +359,8 @@ Die, with an 8-row margin               208.440 by 139.050 um, 1.499 to 1
 Cells and macros over the core          47.98%
 ======================================  ==========================================
 
-The south part of the core holds the banks in four groups of four, one group
-under each array column. A group is two rows of two macros, stacked with no
+The south part of the core holds the banks in four groups of four, side by
+side from west to east. A group is two rows of two macros, stacked with no
 standard-cell rows between them. In each row the left macro is mirrored
 (``MY``) so that its pins face east, the right macro is ``R0`` with its pins
 facing west, and both banks' read-modify-write logic sits in the channel
@@ -372,19 +372,36 @@ The channel is sized from its contents. Four banks' logic takes about
 of the result path about 70 um2, so 584 um2 in all. Filled to 50% over the
 67.2 um height of two macros, that asks for 17.4 um of rows, and 2 um halos
 on either side give a channel of 21.44 um. A group is then 38.16 um wide.
-The gaps between groups come to about 17.6 um, which leaves rows of 13.6 um,
-too short to get taps, so the gaps are covered by placement blockages. The
+The three gaps between groups share the remaining 51.48 um, 17.16 um each,
+which leaves rows of 13.16 um between the halos. The flow removes rows
+shorter than 14 um, which would get no tap cells, so the gaps are covered by
+placement blockages. The
 first placements filled the channels to 43% to 57%.
 
-North of the banks lies the array band. The plan puts column *c* above bank
-group *c*, the rotation unit between columns 1 and 2, and the sequencer and
-register block in the northwest corner. Flat synthesis keeps a unit's name
-only on its registers, so the flow cannot hold logic cells to a unit's area,
-and the timing-driven placer gathers the columns near the operand registers
-in the north middle and the rotation unit in the west. Guides that steer
-global placement by unit need the unit hierarchy kept in synthesis, which
-costs area and SLVT cells (run record ``place_run03.rst``). The flow keeps
-them as an option, ``FLOW_CONFIG=guides.mk``.
+North of the banks lies the array band, which the placer fills by timing.
+The four columns gather in the middle of the band, under the operand
+registers along the north edge, the rotation unit lies in the west half,
+and the sequencer and register block lie in the northwest, next to the
+operation and register ports (``runs/place_base.png``). A column therefore
+does not stand over its own bank group. Its crossbar and result wires reach
+the banks through the channels between the groups on M5 and M7.
+
+The band holds no unit regions, for two measured reasons. Flat synthesis
+keeps a unit's name only on its registers, so a region could hold a unit's
+registers but not its logic. Regions that hold the logic too need the unit
+hierarchy kept in synthesis, and that netlist has 28% more cell area than
+the flat one, 11,143 against 8,700 um2. Over the rows that the outline
+leaves for standard cells, about 18,470 um2 once the macros, the blocked
+gaps and the halos are taken off, it would stand at 60% before any clock
+tree or repair, against the 48% start that the wiring needs. On the frozen
+outline such regions do not fit. Column strips sized for 60% fill leave less room between
+columns 1 and 2 than the rotation unit needs, and with strips sized for
+70% global placement stops at a utilization of 301% (run record
+``unit_floorplan.rst``). Without regions, the release run met setup at the
+slow corner with 15.7 ps to spare. Its worst path runs from the sequencer's
+``busy_count`` in the west to the staging registers of column 0 in the
+east, so the control fan-out to column 0 is where the next setup margin
+would come from.
 
 ============================  ===========================================  =================
 Pins                          Edge                                         Layer
@@ -392,10 +409,16 @@ Pins                          Edge                                         Layer
 ``op_valid``, ``op_data``     north, west end                              M5
 ``opa_data``, ``opb_data``    north, middle                                M5
 ``res_valid``, ``res_data``   north, east part                             M5
-``reg_*``, ``rst_n``,         west                                         M4
+``reg_*``, ``rst_n``,         west, above the bank stacks                  M4
 ``scan_*``
-``clk``                       west, south end                              M4
+``clk``                       west, 2 to 7 um above the south core edge    M4
 ============================  ===========================================  =================
+
+The ``clk`` pin faces the west macro of bank group 0, which sits flush with
+the west and south core edges, so no row lies near it. The clock trunk's
+root buffer stands in the first rows east of that macro's halo, about
+12.6 um from the pin in the release run, and the first clock wire crosses
+the macro to reach it.
 
 Signals route on M1 to M7. The operand broadcast runs east and west on M4 and
 M6, and the crossbar and result wires run north and south on M5 and M7
