@@ -23,7 +23,8 @@ Case           Content
                the accumulate latency. Reads cover all 16 banks.
 ``rotation``   ``PIVOT`` and ``ROT`` sequences with ``b = 0``, ``|b|`` much smaller than
                ``|a|``, ``a = b = 0``, the largest operand values and random pairs, at
-               several rounding shifts
+               several rounding shifts, and ``PIVOT``, ``PIVOT``, ``ROT`` at every legal
+               spacing with ``READ`` operands in the free cycles
 ``hazards``    Updates to one word 1, 2 and 3 cycles apart and interleaved with other
                addresses, every bank read in every lane, bank conflicts, reads against
                accumulates, every issue rule broken, a late ``GRAM`` on column 1,
