@@ -6,7 +6,10 @@ requirements alone, by working concrete cases through it and recomputing its
 budgets. Each row below gives a failing case that the review showed, its
 severity, the fix taken into :doc:`specification` and :doc:`interface` or the
 reason for none, and the test or run that covers it. Rows R1 to R12 come from
-the first review and rows S1 to S3 from a second review of the plan.
+the first review and rows S1 to S3 from a second review of the plan. Rows C1
+to C5 come from reading the records of the signed-off release run, and rows
+F1 to F4 from a review, against the requirements alone, of the floorplan
+section rewritten after row C3.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +148,88 @@ the first review and rows S1 to S3 from a second review of the plan.
      - ``constraints/shift.sdc`` and the sign-off timing of ``shift`` on run
        ``final09``: setup +5.42 ns and hold +7.4 ps at the slow corner, met
        at every corner.
+   * - C1
+     - In ``release_eco2`` the bank channels were 63.2% to 64.7% full and
+       band quarter 1 62.1%, against the plan's 60%. The tree stage added
+       4,245 hold buffers, all HB4xp67, of which 1,166 sit on SRAM inputs
+       and 832 on the operand registers behind the operand ports, and each
+       channel got 89 to 111 BUFx16f leaves and 61 to 77 dummy loads.
+     - medium
+     - The SRAM clock pins hang one level above the register leaves, and
+       the trees have no dummy loads. The delay cells were already free for
+       hold repair at the tree and ECO stages.
+     - ``make check-floorplan`` at the tree stage and on the final database
+       of run ``release2`` (run record ``clock_release2.rst``).
+   * - C2
+     - The tree was built from LVT cells and moved to SLVT after routing, so
+       balancing and hold repair saw other delays than sign-off, and the
+       rerouted tree needed a second ECO round for hold at the fast corner.
+     - medium
+     - The trunk, the trees and the clock gates are built from SLVT cells,
+       and ``make signoff`` runs one ECO round, which swaps nothing.
+     - Clock report at the tree stage of run ``release2`` and on its final
+       database (run record ``clock_release2.rst``).
+   * - C3
+     - The flat placement does not follow the planned unit strips, and the
+       worst setup path runs from the sequencer in the west to column 0's
+       staging in the east.
+     - low
+     - The floorplan section describes the arrangement that is built. Unit
+       regions need the kept hierarchy, whose 28% more area does not fit the
+       frozen outline, and the guide configuration was removed.
+     - Two guide runs on commit ``8e249bc`` (run record
+       ``unit_floorplan.rst``) and rows F1 to F4.
+   * - C4
+     - A mutant that reads the pivot pair's element ``b`` from stage 5 of
+       the delay line instead of stage 7 survived the sign-off's draw.
+     - low
+     - None in the RTL. The rotation case presents ``PIVOT``, ``PIVOT`` and
+       ``ROT`` at every legal spacing, the mutant still survives, and
+       :doc:`verification` argues, without proof, that no legal sequence
+       reaches it.
+     - Rotation run, and the bench on hand-mutated copies of lines 91 to 94.
+   * - C5
+     - The rotation unit's pivot pair registers were renamed by synthesis,
+       so the sign-off checked their cones by random simulation under a
+       retimed entry instead of by proof.
+     - medium
+     - The flow maps the two delay lines to registers before the memory
+       passes, so that they keep their RTL names, and the retimed entry is
+       gone.
+     - Synthesis of run ``release2`` (``pair_a[0][0]`` to ``pair_a[7][23]``
+       in the netlist) and the sign-off's ``rtl`` check on it.
+   * - F1
+     - The ``clk`` pin faces the west macro of group 0, which sits flush with
+       the south and west core edges, and the section said neither where the
+       root buffer stands nor how the first wire reaches it.
+     - medium
+     - The section gives the pin's place, the root buffer's place 12.6 um
+       east of the pin and the crossing of the macro, and that the other
+       west pins lie above the bank stacks.
+     - Clock report of every routed run, and the pin-side check of
+       ``make check-floorplan``.
+   * - F2
+     - The frozen netlist has 68,705 cells where the requirements estimate
+       about 53,000, 30% more, and the section does not say why.
+     - medium
+     - None. Both figures in the section's table come from the same flat
+       netlist of run ``final09``. The excess over the estimate was found at
+       the first synthesis, nothing was added to cause it, and the
+       specification takes the synthesized size as the planned size.
+     - Trial synthesis (run record ``trial_synthesis.rst``) and the
+       sign-off's ``size`` check on every run.
+   * - F3
+     - The gaps between bank groups are 17.16 um, not about 17.6, and leave
+       13.16 um of rows, and the section gave no rule for the blockages.
+     - low
+     - Figures corrected, and the section states that the flow removes rows
+       under 14 um, which would get no taps.
+     - ``make check-floorplan`` group gap check.
+   * - F4
+     - The reason that regions do not fit the outline did not follow from
+       the figures given.
+     - low
+     - The section now gives the utilization that the kept hierarchy would
+       have over the free rows, 60% against the 48% start, with the two
+       failed guide runs.
+     - Run record ``unit_floorplan.rst``.

@@ -468,34 +468,40 @@ The flow builds the top of the tree itself, because the stock tree padded
 every branch with delay buffers to match the slowest gated branch. Before the
 tree builder runs, it
 
-#. moves each clock gate to the centre of its registers and splits every gate
-   with more than 160 registers into copies with the same clock, enable and
-   test enable, one for each group of registers by place, which turns the 20
-   gates into 46,
+#. moves each clock gate to the centre of its registers, builds the gates
+   from their SLVT twins, and splits every gate with more than 160
+   registers into copies with the same clock, enable and test enable, one
+   for each group of registers by place, which turns the 20 gates into 46,
 #. puts the ungated registers under four BUFx24 taps, grouped by place,
 #. drives each group of about five gates from a BUFx16f tap at its centre,
    puts a root buffer at the ``clk`` pin, and adds repeaters so that no trunk
    buffer lies more than 80 um from its loads, and
 #. takes the macros' clock pins off the clock.
 
-The tree builder then grows only the trees below the gates and the register
-taps, from large LVT buffers with the wires estimated on M5. After it, the
-flow hangs each macro clock pin on the nearest leaf below its own gate, so
-that a bank is clocked with its registers, and delays each early branch with
-BUFx4f buffers at its clock input until the branch lies within 45 ps of the
-latest sink. The trunk gets a non-default rule of double spacing.
+Every trunk and tree cell is SLVT, so that balancing, hold repair and
+routing see the delays that the block signs off with. The tree builder then
+grows only the trees below the gates and the register taps, from BUFx12 and
+BUFx16f buffers with the wires estimated on M5 and without dummy loads.
+After it, the flow hangs each SRAM's two clock pins one level above the
+register leaves, on the net below the bank's own gate whose leaf buffer lies
+nearest, and delays each early branch with BUFx4f buffers at its clock input
+until the branch lies within 45 ps of the latest sink. The trunk gets a
+non-default rule of double spacing.
+
+The SRAM tap is one leaf buffer, about 20 ps at the slow corner, ahead of
+the registers beside it. Each SRAM input needs 50 ps of hold at every
+corner, so the earlier clock takes that much off the hold repair of every
+SRAM input and gives it to the read path's setup. The write data come from
+a register a short hop away and give up as much. Off the leaves, the two
+pins of 25 fF each no longer slow the registers' clock.
 
 The farthest sinks lie about 340 um of Manhattan distance from the root. At
 the slow corner a trunk stage of LVT BUFx16f and M5 wire costs about 0.5 ps
-per um. At the tree stage the gates of the far banks, about 240 um from the
-pin, were estimated to see the clock at about 245 ps, and the gate and the
-two levels below it to add another 130 to 160 ps. Built in LVT, the routed
-tree of run ``release_eco2`` at commit ``8317f00`` reached its latest sink
-at 357.8 ps, 8 ps over the limit. The ECO stage therefore moves the
-buffers and gates of the tree to their SLVT twins. In the clean sign-off
-run of commit ``99e51e0`` it moved 1,386 of them, and the latest sink of
-``release_eco2`` arrives at 308.4 ps with 71.1 ps of skew, with an SLVT
-share of 21.3% (run records ``clock_slvt.rst`` and
-``signoff_release.rst``). The registers at the ports must also lie
-within 5% of the period (51 ps) of the mean clock arrival, because the port
-budgets count from that mean.
+per um, and an SLVT stage less. Built in LVT, the routed tree of the release
+runs reached its latest sink at 357.8 ps, 8 ps over the limit, and at
+308.4 ps once an ECO had moved its cells to SLVT (run records
+``clock_slvt.rst`` and ``signoff_release.rst``). Built in SLVT, the tree
+reaches its latest sink at 325.9 ps at the tree stage (run record
+``clock_release2.rst``). The registers at the ports must also lie within 5%
+of the period (51 ps) of the mean clock arrival, because the port budgets
+count from that mean.
