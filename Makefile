@@ -141,7 +141,7 @@ ROUTED_ODB ?= $(RESULTS)/6_final.odb
 ECO_FROM ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 
-.PHONY: adopt-place cts grt route route-detail final gds clock-report vt-report eco
+.PHONY: adopt-place cts grt route route-detail final gds clock-report vt-report fill-report eco
 
 adopt-place:
 	@test -n "$(PLACE_FROM)" || { echo "adopt-place: set PLACE_FROM"; exit 1; }
@@ -180,6 +180,15 @@ vt-report:
 		RUN_SCRIPT=$(CURDIR)/scripts/vt_report.tcl \
 		RUN_LOG_NAME_STEM=vt_report \
 		VT_ODB=$(abspath $(VT_ODB))
+
+# Fill of each channel and band quarter by cell class, and the hold buffers' loads
+FILL_ODB ?= $(RESULTS)/4_cts.odb
+
+fill-report:
+	$(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/fill_report.tcl \
+		RUN_LOG_NAME_STEM=fill_report \
+		FILL_ODB=$(abspath $(FILL_ODB))
 
 # Repair what slew and timing the routed database still misses, in a variant
 # of its own. The synthesized netlist and the scan chains come along, since

@@ -30,6 +30,12 @@ release     8317f00   second ECO round    +11.1      0            +10.0   none  
 release     46958bd   SLVT clock ECO      +15.5      0            +10.5   none       0      8,696.7      ``clock_slvt.rst``
 release     99e51e0   GDS, two ECOs,      +15.7      0            +9.9    none       0      8,696.7      ``signoff_release.rst``
                       sign-off
+guides60    8e249bc   region sizing       failed     failed       n/a     n/a        n/a    11,142.6     ``unit_floorplan.rst``
+guides70    8e249bc+  global placement    failed     failed       n/a     n/a        n/a    11,142.6     ``unit_floorplan.rst``
+ctsa        1a36a1f   clock tree          -0.5       -0.8         +7.7    n/a        n/a    8,696.7      ``clock_release2.rst``
+ctsb        1a36a1f+  clock tree          -0.1       -0.1         +9.4    n/a        n/a    8,696.7      ``clock_release2.rst``
+release2    055f28a   placement           -1.6       -3.9         n/a     n/a        n/a    8,666.5      ``clock_release2.rst``
+release2    055f28a   clock tree          +0.1       0            +8.9    n/a        n/a    8,666.5      ``clock_release2.rst``
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of

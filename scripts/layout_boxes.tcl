@@ -14,6 +14,12 @@ proc unit_of { name master } {
   if { [$master isBlock] } {
     return macro
   }
+  if { [string match hold* $name] } {
+    return hold
+  }
+  if { [regexp {^(clk|clkbuf|clkload)} $name] || [string match ICG* [$master getName]] } {
+    return clock
+  }
   foreach {pattern unit} {
     {^u_array\.column_slice\\?\[(\d)\\?\]} column
     {^u_rotation[./]} rotation

@@ -1,8 +1,9 @@
 # Layout picture of a placed or routed mxu
 #
 # Run as: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd picture=FILE.png
-# Each unit gets its own colour (see UNITS). Flat synthesis keeps the unit in
-# the names of registers only, so logic, buffers, taps and clock cells are grey.
+# Each unit gets its own colour (see UNITS), and so do hold buffers and clock
+# tree cells. Flat synthesis keeps the unit in the names of registers only, so
+# other logic, buffers and taps are grey.
 
 import pya
 
@@ -18,6 +19,8 @@ UNITS = {
     "column4": "#e377c2",
     "rotation": "#d62728",
     "control": "#ff7f0e",
+    "hold": "#e6007e",
+    "clock": "#000080",
     "other": "#c7c7c7",
     "core": "#000000",
     "path": "#000000",
