@@ -331,10 +331,9 @@ depends on it is an estimate.
 Libraries
 ---------
 
-Flops are LVT. The clock tree is built and routed from LVT cells, and the
-ECO stage then moves every clock buffer and clock gate to its SLVT twin,
-which has the same layout, so that the latest clock arrival stays within
-350 ps (see Clocking). SLVT cells may make up at most 32% of all cells, and
+Flops are LVT. The clock tree, its gates included, is built from SLVT
+cells, so that the latest clock arrival stays within 350 ps (see Clock
+tree). SLVT cells may make up at most 32% of all cells, and
 RVT is allowed. ``DFFHQx4`` is not used, because it has no scan
 twin.
 

@@ -112,10 +112,16 @@ The tree-stage figures show where the rest lies. The SRAM pins still span
 late branches stay late. The BUFx16f leaves take 2.7% to 3.5% of each
 channel, and the operand registers, clocked late against a budget that
 counts from the mean, keep 691 pins behind hold buffers, most of them in
-band quarter 1, where hold buffers take 3.5% of the rows. Run ``ctsc``
-tries leaves of BUFx8 and BUFx12 on the placed database of ``release2``.
-Clocking the port registers from a tap of their own, ahead of the mean, is
-the remaining change at the cause. Neither is in the flow yet.
+band quarter 1, where hold buffers take 3.5% of the rows.
+
+Run ``ctsc`` built the tree on the placed database of ``release2`` with
+``CTS_BUF_LIST`` set to BUFx8 and BUFx12, three threads. The leaves became
+BUFx12 and BUFx8, hold repair added 3,047 buffers, and the channels stood at
+59.3% to 62.1% and band quarter 1 at 62.3%. The slower leaves cost 16 ps of
+insertion delay (337.0 ps, skew 66.8 ps) and left setup at -13.3 ps after
+the tree stage, so they were not taken into the flow. Clocking the port
+registers from a tap of their own, ahead of the mean, is the remaining
+change at the cause, and it is not in the flow yet.
 
 Not run
 -------

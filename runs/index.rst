@@ -36,6 +36,7 @@ ctsa        1a36a1f   clock tree          -0.5       -0.8         +7.7    n/a   
 ctsb        1a36a1f+  clock tree          -0.1       -0.1         +9.4    n/a        n/a    8,696.7      ``clock_release2.rst``
 release2    055f28a   placement           -1.6       -3.9         n/a     n/a        n/a    8,666.5      ``clock_release2.rst``
 release2    055f28a   clock tree          +0.1       0            +8.9    n/a        n/a    8,666.5      ``clock_release2.rst``
+ctsc        055f28a+  clock tree          -13.3      -14.4        +8.8    n/a        n/a    8,666.5      ``clock_release2.rst``
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
