@@ -500,7 +500,7 @@ per um, and an SLVT stage less. Built in LVT, the routed tree of the release
 runs reached its latest sink at 357.8 ps, 8 ps over the limit, and at
 308.4 ps once an ECO had moved its cells to SLVT (run records
 ``clock_slvt.rst`` and ``signoff_release.rst``). Built in SLVT, the tree
-reaches its latest sink at 325.9 ps at the tree stage (run record
-``clock_release2.rst``). The registers at the ports must also lie within 5%
-of the period (51 ps) of the mean clock arrival, because the port budgets
-count from that mean.
+reaches its latest sink at 320.7 ps at the tree stage of run ``release2``
+(run record ``clock_release2.rst``). The registers at the ports must also
+lie within 5% of the period (51 ps) of the mean clock arrival, because the
+port budgets count from that mean.
