@@ -119,9 +119,28 @@ Run ``ctsc`` built the tree on the placed database of ``release2`` with
 BUFx12 and BUFx8, hold repair added 3,047 buffers, and the channels stood at
 59.3% to 62.1% and band quarter 1 at 62.3%. The slower leaves cost 16 ps of
 insertion delay (337.0 ps, skew 66.8 ps) and left setup at -13.3 ps after
-the tree stage, so they were not taken into the flow. Clocking the port
-registers from a tap of their own, ahead of the mean, is the remaining
-change at the cause, and it is not in the flow yet.
+the tree stage, so they were not taken into the flow.
+
+Run ``ctsd`` gave the 433 registers within three cells of a data port a
+tap of their own, balanced to within 70 ps of the latest sink instead of
+45 ps, so that they lie early in the window. The operand registers moved
+from 275 to 283 ps to about 255 ps, but hold repair grew to 3,463 buffers
+and the pins of the operand registers behind hold buffers to 832, and band
+quarter 1 stayed at 63.0%. The change was not kept. The worst hold path
+into ``operand_a[5]`` at the fast corner shows why the ports need repair at
+all::
+
+    157.77   input external delay   (clock at the register that sets the mean)
+    193.50   hold14879/Y (HB4xp67)
+    239.57   hold14880/Y (HB4xp67)
+    192.66   u_sequencer.operand_a[5]/CLK
+     43.89   slack (MET)
+
+The port budget counts from the register whose slow-corner arrival is the
+mean, which at the fast corner clocks 35 ps ahead of the operand registers.
+One HB4xp67 (34 ps at the fast corner) would leave 9 ps, below the 10 ps
+hold margin, so repair adds two to each such pin. The hold margin and the
+size of the hold cells, not the tree, set the rest of the count.
 
 Not run
 -------
