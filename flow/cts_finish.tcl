@@ -33,9 +33,8 @@ proc buffer_outputs { inst } {
 # Each SRAM clock pin joins the net one level above the register leaf,
 # below its own clock gate, whose driver is nearest. The SRAM is then clocked
 # one leaf buffer, about 20 ps at the slow corner, ahead of the registers
-# beside it, at the early end of the registers' window. Each SRAM input needs
-# 50 ps of hold, so this takes that much off every input's hold repair and
-# gives it to the read path's setup. The write data come from a register a
+# beside it. Each SRAM input needs 50 ps of hold, so this takes about that
+# much off every input's hold repair and gives it to the read path's setup. The write data come from a register a
 # short hop away and give up the same amount. Off the leaf, the two pins
 # (25 fF each) no longer slow the registers' clock either.
 set hung 0
