@@ -158,8 +158,10 @@ section rewritten after row C3.
      - The SRAM clock pins hang one level above the register leaves, and
        the trees have no dummy loads. The delay cells were already free for
        hold repair at the tree and ECO stages.
-     - ``make check-floorplan`` at the tree stage and on the final database
-       of run ``release2`` (run record ``clock_release2.rst``).
+     - ``make check-floorplan`` at the tree stage of run ``release2`` and on
+       ``release2_eco`` (run records ``clock_release2.rst`` and
+       ``signoff_release2.rst``). The goal is still missed, at 61.3% to
+       64.4% and 63.5%.
    * - C2
      - The tree was built from LVT cells and moved to SLVT after routing, so
        balancing and hold repair saw other delays than sign-off, and the
@@ -167,8 +169,9 @@ section rewritten after row C3.
      - medium
      - The trunk, the trees and the clock gates are built from SLVT cells,
        and ``make signoff`` runs one ECO round, which swaps nothing.
-     - Clock report at the tree stage of run ``release2`` and on its final
-       database (run record ``clock_release2.rst``).
+     - Clock report at the tree stage of run ``release2`` (320.7 ps) and on
+       ``release2_eco`` (308.9 ps, skew 77.3 ps), whose ``make signoff`` ran
+       one ECO round (run record ``signoff_release2.rst``).
    * - C3
      - The flat placement does not follow the planned unit strips, and the
        worst setup path runs from the sequencer in the west to column 0's
@@ -197,7 +200,8 @@ section rewritten after row C3.
        passes, so that they keep their RTL names, and the retimed entry is
        gone.
      - Synthesis of run ``release2`` (``pair_a[0][0]`` to ``pair_a[7][23]``
-       in the netlist) and the sign-off's ``rtl`` check on it.
+       in the netlist) and the sign-off's ``rtl`` and ``equiv`` checks on
+       ``release2_eco``, which passed.
    * - F1
      - The ``clk`` pin faces the west macro of group 0, which sits flush with
        the south and west core edges, and the section said neither where the

@@ -142,9 +142,6 @@ One HB4xp67 (34 ps at the fast corner) would leave 9 ps, below the 10 ps
 hold margin, so repair adds two to each such pin. The hold margin and the
 size of the hold cells, not the tree, set the rest of the count.
 
-Not run
--------
-
-``release2`` was still in its global-route repair when this record was
-written. Its detailed route, ECO round and sign-off, and so the fill and
-clock figures on its final database, are not part of this record.
+The rest of ``release2``, through its ECO round and sign-off, stands in
+``signoff_release2.rst``. On its final database the channels are 61.3% to
+64.4% full and band quarter 1 63.5%.

@@ -72,7 +72,7 @@ if { [info exists ::env(LAYOUT_PATHS)] } {
         set on_path 1
         continue
       }
-      if { ![regexp {([^ ]+)/[A-Z0-9]+ \([A-Za-z0-9_]+\)$} $line -> name] } {
+      if { ![regexp {([^ ]+)/[A-Za-z0-9_\[\]]+ \([A-Za-z0-9_]+\)$} $line -> name] } {
         continue
       }
       if { $name eq $start } {
