@@ -122,8 +122,9 @@ Each run reads ``tests/cases/<test>.txt``, has a watchdog, and ends with
 in Verilator.
 
 The sign-off draws 30 mutants of the whole design and 20 of its control
-logic on each run. In the clean sign-off run of commit ``99e51e0`` one
-mutant survived (run record ``signoff_release.rst``). It inverts bit 1 of
+logic on each run. In the clean sign-off runs of commits ``99e51e0`` and
+``055f28a`` the same mutant survived (run records ``signoff_release.rst``
+and ``signoff_release2.rst``). It inverts bit 1 of
 the stage index in ``pair_b[PAIR_DELAY]`` on line 93 of
 ``rtl/mxu_rotation.sv``, so that the scaling stage reads the pivot element
 ``b`` from stage 5 of the pair delay line instead of stage 7.
