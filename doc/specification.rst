@@ -374,8 +374,11 @@ on either side give a channel of 21.44 um. A group is then 38.16 um wide.
 The three gaps between groups share the remaining 51.48 um, 17.16 um each,
 which leaves rows of 13.16 um between the halos. The flow removes rows
 shorter than 14 um, which would get no tap cells, so the gaps are covered by
-placement blockages. The
-first placements filled the channels to 43% to 57%.
+placement blockages. The first placements filled the channels to 43% to
+57%. In run ``release2_eco`` the routed channels are 61.3% to 64.4% full,
+over the 60% that the floorplan check allows. The clock tree's leaf
+buffers, which the sizing leaves out, take as much of each channel as its
+hold buffers, about 3% each (run record ``clock_release2.rst``).
 
 North of the banks lies the array band, which the placer fills by timing.
 The four columns gather in the middle of the band, under the operand
