@@ -142,6 +142,17 @@ One HB4xp67 (34 ps at the fast corner) would leave 9 ps, below the 10 ps
 hold margin, so repair adds two to each such pin. The hold margin and the
 size of the hold cells, not the tree, set the rest of the count.
 
+Run ``ctse`` built the tree on the placed database of ``release2`` with a
+hold margin of 5 ps instead of 10, two threads. Hold repair added 2,476
+buffers, the pins of the operand registers behind them fell to 486, and
+the channels stood at 59.7% to 62.5% and band quarter 1 at 61.9%, with
++4.1 ps of hold at the fast corner. Final hold at the fast corner was
++8.3 ps in ``release2_eco`` with the 10 ps margin, so a smaller margin
+leaves less for routing to take, and the ECO round would then repair more.
+Neither the smaller margin nor the smaller leaves of ``ctsc`` brings every
+channel and band quarter to 60% at the tree stage alone, and neither is in
+the flow.
+
 The rest of ``release2``, through its ECO round and sign-off, stands in
 ``signoff_release2.rst``. On its final database the channels are 61.3% to
 64.4% full and band quarter 1 63.5%.
