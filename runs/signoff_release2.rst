@@ -66,6 +66,10 @@ The sign-off ran every check on ``release2_eco`` and wrote its figures to
 rotation unit's pivot pair registers now rest on the proof under their RTL
 names.
 
+Two more draws of the DRC deck on ``release2_eco``, with ``--only drc
+--seed 2`` and ``--seed 3``, passed as well. The three draws cover at most
+177 of the die's 294 windows.
+
 ==============================  ======================================================
 Check                           Result
 ==============================  ======================================================
