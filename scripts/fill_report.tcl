@@ -1,9 +1,7 @@
 # Channel and band fill by cell class, and the loads of the hold buffers
 #
-# Run alone (make fill-report) on FILL_ODB. Prints, for each bank channel and
-# each array-band quarter as check_floorplan.tcl measures them, the share of
-# its rows that each class of cell takes, and then the pins that the hold
-# buffers feed, counted by register or SRAM pin name with indices dropped.
+# Run by make fill-report on FILL_ODB. The boxes are those of
+# check_floorplan.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
