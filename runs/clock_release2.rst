@@ -149,9 +149,27 @@ the channels stood at 59.7% to 62.5% and band quarter 1 at 61.9%, with
 +4.1 ps of hold at the fast corner. Final hold at the fast corner was
 +8.3 ps in ``release2_eco`` with the 10 ps margin, so a smaller margin
 leaves less for routing to take, and the ECO round would then repair more.
-Neither the smaller margin nor the smaller leaves of ``ctsc`` brings every
-channel and band quarter to 60% at the tree stage alone, and neither is in
-the flow.
+Runs ``ctsf`` and ``ctsg`` built the tree with BUFx12 as the only tree
+buffer, with hold margins of 5 and 10 ps, four threads each:
+
+====================================  ============  ============  ============  ============
+Tree stage of ``release2``'s netlist  ``release2``  ``ctse``      ``ctsf``      ``ctsg``
+====================================  ============  ============  ============  ============
+Tree buffers                          BUFx12, 16f   BUFx12, 16f   BUFx12        BUFx12
+Hold margin (ps)                      10            5             5             10
+Hold buffers added                    3,375         2,476         2,238         2,911
+Insertion, skew, slow (ps)            320.7, 69.1   320.7, 69.1   325.0, 71.9   325.0, 71.9
+Setup WNS after repair, slow (ps)     +0.1          +0.1          -1.7          -1.7
+Hold WNS after repair, fast (ps)      +8.9          +4.1          +4.9          +9.4
+Bank channels full (%)                60.4 to 63.0  59.7 to 62.5  58.8 to 61.5  59.2 to 62.1
+Band quarter 1 full (%)               63.1          61.9          61.4          62.1
+====================================  ============  ============  ============  ============
+
+No setting of the tree stage alone brings every channel and band quarter
+to 60%. Placement already fills them to 54.6% to 57.6%, which leaves 2.4
+to 5.4 points for the tree and its repairs. These take 3.8 to 5.4 points
+even in ``ctsf``, and routing and the ECO round add about one more. None of
+these settings is in the flow.
 
 The rest of ``release2``, through its ECO round and sign-off, stands in
 ``signoff_release2.rst``. On its final database the channels are 61.3% to

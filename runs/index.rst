@@ -39,6 +39,8 @@ release2    055f28a   clock tree          +0.1       0            +8.9    n/a   
 ctsc        055f28a+  clock tree          -13.3      -14.4        +8.8    n/a        n/a    8,666.5      ``clock_release2.rst``
 ctsd        055f28a+  clock tree          -0.8       -1.0         +9.3    n/a        n/a    8,666.5      ``clock_release2.rst``
 ctse        055f28a+  clock tree          +0.1       0            +4.1    n/a        n/a    8,666.5      ``clock_release2.rst``
+ctsf        055f28a+  clock tree          -1.7       -3.1         +4.9    n/a        n/a    8,666.5      ``clock_release2.rst``
+ctsg        055f28a+  clock tree          -1.7       -3.1         +9.4    n/a        n/a    8,666.5      ``clock_release2.rst``
 release2    055f28a   global route        -1.4       -2.6         +5.2    none       n/a    8,666.5      ``signoff_release2.rst``
 release2    055f28a   GDS, one ECO,       +15.2      0            +8.3    none       0      8,666.5      ``signoff_release2.rst``
                       sign-off
