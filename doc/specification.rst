@@ -301,7 +301,13 @@ the port, with the 0 to 4 ns input delay of the mode.
 
 Full scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced
 within one flop. The flow swaps every flop for ``SDFHx1_ASAP7_75t_L`` and
-stitches the chains by location after global placement.
+stitches the chains by location after global placement. One walk runs down
+and up each bank channel in upright strips about 2 um wide, from the west
+channel to the east one, and then along the array band in level strips
+about 2.5 um high. The walk is cut into the 16 chains, so a chain leaves a
+channel or the band only where the walk does, four times in all. A hop
+between regions pairs flops on distant clock branches and needs hold
+buffers in the channels.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -117,20 +117,108 @@ if { $count < $chains } {
   utl::error FLW 920 "Only $count scan flops for $chains chains."
 }
 
-# Cut the flops into 16 bands of rows with equal counts
-set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+# Find the bank channels between the macro columns, west to east
+# Macros stand in eight columns, two to a group, and each channel lies
+# between a group's two columns, under the array band.
+set core [$block getCoreArea]
+set columns {}
+set band_y0 [$core yMin]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+    set band_y0 [expr { max($band_y0, [$box yMax]) }]
+  }
+}
+set columns [lsort -unique -integer -index 0 $columns]
+set channels {}
+foreach { left right } $columns {
+  lappend channels [list [lindex $left 1] [lindex $right 0]]
+}
+
+# Sort the flops into the channels and the band
+set regions [lrepeat [expr { [llength $channels] + 1 }] {}]
+foreach flop $flops {
+  lassign $flop x y inst
+  set region [llength $channels]
+  if { $y < $band_y0 } {
+    set best ""
+    set index 0
+    foreach channel $channels {
+      lassign $channel x0 x1
+      set distance [expr { $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0) }]
+      if { $best eq "" || $distance < $best } {
+        set best $distance
+        set region $index
+      }
+      incr index
+    }
+  }
+  lset regions $region [concat [lindex $regions $region] [list $flop]]
+}
+
+# Order flops in strips, turning at each strip's end
+# The strips cut the axis "across" from low to high, and the walk runs along
+# the other axis, first upwards when forward is 1.
+proc snake { flops across low high strips forward } {
+  set along [expr { 1 - $across }]
+  set buckets [lrepeat $strips {}]
+  foreach flop $flops {
+    set strip [expr { int(($strips * ([lindex $flop $across] - $low)) / ($high - $low)) }]
+    set strip [expr { min(max($strip, 0), $strips - 1) }]
+    lset buckets $strip [concat [lindex $buckets $strip] [list $flop]]
+  }
+  set ordered {}
+  foreach bucket $buckets {
+    set bucket [lsort -integer -index $along $bucket]
+    if { !$forward } {
+      set bucket [lreverse $bucket]
+    }
+    lappend ordered {*}$bucket
+    set forward [expr { !$forward }]
+  }
+  return $ordered
+}
+
+# Walk each channel in upright strips about 2 um wide, west to east
+# An odd count of strips ends each channel at the other end from where it
+# started, so the next channel starts beside it.
+set dbu [$block getDbUnitsPerMicron]
+set path {}
+set forward 0
+foreach channel_flops [lrange $regions 0 end-1] channel $channels {
+  lassign $channel x0 x1
+  set strips [expr { 2 * int(double($x1 - $x0) / $dbu / 4.0) + 1 }]
+  lappend path {*}[snake $channel_flops 0 $x0 $x1 $strips $forward]
+  set forward [expr { !$forward }]
+}
+
+# Walk the band in level strips about 2.5 um high, from its southeast corner
+set strips [expr { max(1, int(round(double([$core yMax] - $band_y0) / $dbu / 2.5))) }]
+lappend path {*}[snake [lindex $regions end] 1 $band_y0 [$core yMax] $strips 0]
+
+# Cut the walk into 16 chains with equal counts
 set ordered {}
 set start 0
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set length [expr { $count / $chains + ($chain < $count % $chains ? 1 : 0) }]
-  set band [lrange $flops $start [expr { $start + $length - 1 }]]
+  lappend ordered [lrange $path $start [expr { $start + $length - 1 }]]
   incr start $length
+}
 
-  # Run east along the lower half and back west along the upper half
-  set half [expr { $length / 2 }]
-  set east [lsort -integer -index 0 [lrange $band 0 [expr { $half - 1 }]]]
-  set west [lsort -integer -decreasing -index 0 [lrange $band $half end]]
-  lappend ordered [concat $east $west]
+# Measure the hops between flops
+set hop_total 0.0
+set long_hops 0
+foreach members $ordered {
+  for { set index 1 } { $index < [llength $members] } { incr index } {
+    lassign [lindex $members [expr { $index - 1 }]] x0 y0
+    lassign [lindex $members $index] x1 y1
+    set hop [expr { double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu }]
+    set hop_total [expr { $hop_total + $hop }]
+    if { $hop > 20.0 } {
+      incr long_hops
+    }
+  }
 }
 
 # Stitch each chain from scan_in[i] to scan_out[i]
@@ -154,3 +242,6 @@ set lengths [lmap members $ordered { llength $members }]
 puts "Scan: $count flops in $chains chains of\
   [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
   order in $::env(RESULTS_DIR)/scan_chains.txt"
+puts "Scan: [llength [lindex $regions end]] flops in the band,\
+  [join [lmap members [lrange $regions 0 end-1] { llength $members }] ", "] in the channels"
+puts "Scan: [format %.0f $hop_total] um between flops, $long_hops hops over 20 um"
