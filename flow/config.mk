@@ -72,11 +72,12 @@ export POST_FLOORPLAN_TCL = $(MXU_FLOW)/scan_replace.tcl
 # A bank group's channel holds four banks' logic, their hold buffers and the
 # group multiplexer at half density, since some 800 macro pins route through
 # it. ASAP7 rows under 14 um get no taps, so shorter rows are removed.
-export MXU_CHANNEL_DENSITY = 0.50
-export MXU_HOLD_BUFFERS    = 1000
-export MXU_MIN_ROW         = 14
-export MACRO_PLACEMENT_TCL = $(MXU_FLOW)/macro_place.tcl
-export MACRO_PLACE_HALO    = 2 2
+export MXU_CHANNEL_DENSITY       = 0.50
+export MXU_CHANNEL_PLACE_DENSITY = 92
+export MXU_HOLD_BUFFERS          = 1000
+export MXU_MIN_ROW               = 14
+export MACRO_PLACEMENT_TCL       = $(MXU_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO          = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
@@ -93,7 +94,11 @@ export IO_PLACER_V          = M5
 export PRE_IO_PLACEMENT_TCL = $(MXU_FLOW)/pins.tcl
 
 # Placement
-export PLACE_DENSITY          = 0.62
+# The target density is the lowest that the cells allow, so that the rows
+# fill evenly. Runs at 0.62 left the channels and band quarter 1 at 55% to
+# 58% after placement and over the 60% fill goal once the tree and its hold
+# repair were in.
+export PLACE_DENSITY_LB_ADDON = 0
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(MXU_FLOW)/scan_stitch.tcl

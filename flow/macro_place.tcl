@@ -142,3 +142,15 @@ for { set group 0 } { $group < 3 } { incr group } {
     puts "Gap $group-[expr { $group + 1 }]: [format %.3f $rows] um of rows"
   }
 }
+
+# Hold the channels' placement density below the band's
+# Hold buffers and the tree's leaf buffers by the SRAM pins add six to eight
+# points to a channel's fill after placement, against four to five in the
+# band, so the placer leaves that much more room in the channels.
+set channel_density $::env(MXU_CHANNEL_PLACE_DENSITY)
+for { set group 0 } { $group < 4 } { incr group } {
+  set x0 [expr { [lindex $lefts $group] + $macro_width + $halo_x }]
+  set x1 [expr { [lindex $lefts $group] + $macro_width + $channel - $halo_x }]
+  create_blockage -region [list $x0 $core_y0 $x1 [expr { $core_y0 + $stack_height }]] -max_density $channel_density
+  puts "Channel $group: placement density held to $channel_density% of the target"
+}

@@ -191,6 +191,9 @@ for { set group 0 } { $group < 3 } { incr group } {
   set width [expr { $west - $east }]
   set blocked 0
   foreach blockage [$block getBlockages] {
+    if { [$blockage getMaxDensity] > 0 } {
+      continue
+    }
     set box [$blockage getBBox]
     if { [um [$box xMin]] <= $east + 1e-3 && [um [$box xMax]] >= $west - 1e-3 } {
       set blocked 1
@@ -214,6 +217,10 @@ dict for {bank box} $boxes {
   lappend keepouts [list [expr { $x0 - $halo_x }] [expr { $y0 - $halo_y }] [expr { $x1 + $halo_x }] [expr { $y1 + $halo_y }]]
 }
 foreach blockage [$block getBlockages] {
+  # Skip the channels' density limits, which admit cells
+  if { [$blockage getMaxDensity] > 0 } {
+    continue
+  }
   set box [$blockage getBBox]
   lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
