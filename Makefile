@@ -104,7 +104,7 @@ scan:
 
 # Show that each own check fails on a spoiled copy of its input. The groups
 # run side by side, and each prints its lines when it ends.
-NEGATIVE_GROUPS = floorplan scan slvt clock xprop
+NEGATIVE_GROUPS = floorplan scan slvt clock xprop views
 
 .PHONY: $(addprefix negative-,$(NEGATIVE_GROUPS))
 
@@ -117,18 +117,80 @@ $(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
 # Continuous integration: generated cases up to date, model checks, bench,
 # mutants and coverage, the flow through placement with its early sign-off,
 # the floorplan and scan checks, the four-state reset run, and the own checks
-# on spoiled inputs.
+# on spoiled inputs. A step waits only for the steps whose files it reads, so
+# a failed step stops those alone. Each step writes a log of its own under
+# build/ci, which is printed when the step ends.
+CI_LOGS = build/ci
+CI_STEPS = $(addprefix ci-,vectors vectors-diff model function synth xprop place early floorplan scan negative)
+
+.PHONY: ci-summary $(CI_STEPS)
+
+# Run the steps side by side. Their order bounds how many run at once, and a
+# -j without a number sets up no job server for the steps' own makes.
 ci:
-	python3 model/make_cases.py
-	git diff --exit-code -- tests/cases
-	python3 model/test_model.py
-	signoff run signoff/mxu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-	$(MAKE) place
-	signoff run signoff/mxu.toml --early $(PLACED) --out build/signoff/ci-early
-	$(MAKE) check-floorplan
-	$(MAKE) scan
-	$(MAKE) xprop
-	$(MAKE) negative
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	date +%s > $(CI_LOGS)/started
+	$(MAKE) --no-print-directory -k -j $(CI_STEPS); \
+	status=$$?; \
+	$(MAKE) --no-print-directory -s ci-summary; \
+	exit $$status
+
+# Thread counts are pinned so that at most 15 threads are busy at once. The
+# flow's 8 run beside the model checks' 1, the function sign-off's 5 and the
+# reset run's 1. Once the block is placed, the early sign-off's 4, the
+# floorplan check's 1, the scan flush's 2 and at most 8 of the checks on
+# spoiled inputs share the machine.
+# The early sign-off audits its two modes side by side only from 4 threads on.
+# The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc runs twice when make has
+# a job slot to spare, so every make that a step starts runs with -j1. The
+# reset run names its netlist, since make xprop leaves out a missing one.
+ci-vectors: CI_COMMAND = python3 model/make_cases.py
+ci-vectors-diff: CI_COMMAND = git diff --exit-code -- tests/cases
+ci-model: CI_COMMAND = python3 model/test_model.py
+ci-function: CI_COMMAND = signoff run signoff/mxu.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci-function
+ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=8
+ci-xprop: CI_COMMAND = COLUMNS=$(COLUMNS) scripts/xprop.sh $(RESULTS)/1_2_yosys.v
+ci-place: CI_COMMAND = $(MAKE) -j1 place NUM_CORES=8
+ci-early: CI_COMMAND = signoff run signoff/mxu.toml --early $(PLACED) -j 4 --out build/signoff/ci-early
+ci-floorplan: CI_COMMAND = $(MAKE) -j1 check-floorplan NUM_CORES=1
+ci-scan: CI_COMMAND = $(MAKE) -j1 scan
+ci-negative: CI_COMMAND = $(MAKE) -j1 negative NUM_CORES=1
+
+# Order the steps by the files they read
+ci-vectors-diff ci-function: ci-vectors
+ci-xprop ci-place: ci-synth
+ci-early ci-floorplan ci-scan ci-negative: ci-place
+
+# Run one step with its output in its log. A line each minute gives the
+# step's time and the last line of its log. The lock keeps these lines and the
+# logs of steps that end together apart.
+$(CI_STEPS): ci-%:
+	@mkdir -p $(CI_LOGS)
+	@flock $(CI_LOGS)/print.lock echo "ci: $* started: $(CI_COMMAND)"
+	@start=$$(date +%s); \
+	while sleep 60 > /dev/null 2>&1 && kill -0 $$$$ 2> /dev/null; do \
+		flock $(CI_LOGS)/print.lock echo "ci: $* running for $$(( ($$(date +%s) - start) / 60 )) min: $$(tail -n 1 $(CI_LOGS)/$*.log | cut -c 1-100)"; \
+	done & \
+	ticker=$$!; \
+	( $(CI_COMMAND) ) > $(CI_LOGS)/$*.log 2>&1; \
+	status=$$?; \
+	kill $$ticker; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict="passed"; \
+	[ $$status -eq 0 ] || verdict="FAILED with exit $$status"; \
+	echo "ci: $* $$verdict after $$(( seconds / 60 )) min $$(( seconds % 60 )) s" > $(CI_LOGS)/$*.result; \
+	flock $(CI_LOGS)/print.lock sh -c 'echo "ci: $* ended, its log follows"; cat $(CI_LOGS)/$*.log $(CI_LOGS)/$*.result'; \
+	exit $$status
+
+# Print each step's verdict and time, or that it did not run
+ci-summary:
+	@for step in $(patsubst ci-%,%,$(CI_STEPS)); do \
+		cat $(CI_LOGS)/$$step.result 2> /dev/null || echo "ci: $$step did not run"; \
+	done
+	@seconds=$$(( $$(date +%s) - $$(cat $(CI_LOGS)/started) )); \
+	passed=$$(cat $(CI_LOGS)/*.result | grep -c ' passed after '); \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed in $$(( seconds / 60 )) min $$(( seconds % 60 )) s"
 
 # Clock tree, routing and layout
 # A variant may start from another's placed database: PLACE_FROM names that
@@ -210,21 +272,35 @@ eco-run:
 	$(ORFS) do-6_report do-gds
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 
-# Hand-off views of the routed block, one session a corner
+# Hand-off views of the routed block: one session a corner and one for the
+# scan shift constraints, then the check of every view and a load test as an
+# integrator would run it. Views of an earlier run are removed first, so that
+# none of them can pass the check in place of a missing one.
 VIEW_DIR ?= build/views
 
 .PHONY: views signoff
 views:
 	mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/mxu.* $(VIEW_DIR)/mxu_*
 	$(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 		RUN_LOG_NAME_STEM=views_slow \
-		VIEW_CORNER=slow VIEW_DIR=$(abspath $(VIEW_DIR))
+		VIEW_CORNER=slow VIEW_MODE=func VIEW_DIR=$(abspath $(VIEW_DIR))
 	$(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 		RUN_LOG_NAME_STEM=views_fast \
-		VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEW_DIR))
+		VIEW_CORNER=fast VIEW_MODE=func VIEW_DIR=$(abspath $(VIEW_DIR))
+	$(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+		RUN_LOG_NAME_STEM=views_shift \
+		VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEW_DIR))
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/mxu.gds
+	cp $(RESULTS)/scan_chains.txt $(VIEW_DIR)/mxu_scan_chains.txt
+	scripts/check_views.sh $(VIEW_DIR)
+	$(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/views_load.tcl \
+		RUN_LOG_NAME_STEM=views_load \
+		VIEW_DIR=$(abspath $(VIEW_DIR))
 
 # Build from a clean checkout to GDS, repair what the routed database still
 # misses by one round of the ECO stage, then run the sign-off and the

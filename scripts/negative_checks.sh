@@ -2,10 +2,10 @@
 # Own checks against spoiled inputs
 #
 # Usage: scripts/negative_checks.sh VARIANT GROUP
-# Spoils a copy of the variant's placed database or synthesized netlist, runs
-# the group's own checks on it, and exits 1 when a check passes its spoiled
-# input or fails without naming the fault. The groups are floorplan, scan,
-# slvt, clock and xprop.
+# Spoils a copy of the variant's placed database or synthesized netlist, or
+# writes stand-in hand-off views, runs the group's own checks on it, and exits
+# 1 when a check passes its spoiled input or fails without naming the fault.
+# The groups are floorplan, scan, slvt, clock, xprop and views.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -103,6 +103,35 @@ case $group in
       'reg_ack unknown' \
       'XPROP FAIL' \
       -- env XPROP_WORK="$work/xprop" scripts/xprop.sh "$work/mxu_xprop.v"
+    ;;
+  views)
+    # The view checks read names and sizes only, so stand-in files serve.
+    # Their names come from the check's own report on an empty folder.
+    views=$work/views
+    rm -rf "$views"
+    mkdir -p "$views"
+    expect_failure views_absent \
+      'mxu\.lef missing: FAIL' \
+      'VIEWS FAIL' \
+      -- scripts/check_views.sh "$views"
+    echo "negative: writing stand-in views into $views, mxu_fast.lib empty"
+    for name in $(sed -n 's/^views: \(.*\) missing: FAIL$/\1/p' "$work/views_absent.log"); do
+      echo "stand-in" > "$views/$name"
+    done
+    printf 'VERSION 5.8 ;\nEND LIBRARY\n' > "$views/mxu.lef"
+    : > "$views/mxu_fast.lib"
+    expect_failure views_empty \
+      'mxu_fast\.lib 0 bytes, empty: FAIL' \
+      '1 of [0-9]+ views missing or empty' \
+      'VIEWS FAIL' \
+      -- scripts/check_views.sh "$views"
+    expect_failure views_load \
+      'mxu\.lef holds no macro mxu: FAIL' \
+      'VIEWS LOAD FAIL' \
+      -- make -C "${FLOW_HOME:-/opt/orfs/flow}" DESIGN_CONFIG="$PWD/flow/config.mk" \
+        WORK_HOME="$PWD/$work/flow" FLOW_VARIANT="$variant" NUM_CORES=2 run \
+        RUN_SCRIPT="$PWD/scripts/views_load.tcl" RUN_LOG_NAME_STEM=negative_views_load \
+        VIEW_DIR="$PWD/$views"
     ;;
   *)
     echo "negative: unknown group $group"
