@@ -101,7 +101,7 @@ export PRE_IO_PLACEMENT_TCL = $(MXU_FLOW)/pins.tcl
 export PLACE_DENSITY_LB_ADDON = 0
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(MXU_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(MXU_FLOW)/global_place_finish.tcl
 export POST_DETAIL_PLACE_TCL  = $(MXU_FLOW)/place_repair.tcl
 
 # Routing

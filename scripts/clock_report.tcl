@@ -110,6 +110,10 @@ foreach corner {slow fast} {
   puts [format "clock-report: %s corner: insertion delay %.1f ps (limit %.1f), skew %.1f ps (limit %.1f): %s" \
     $corner $latency $max_latency $skew $max_skew $verdict]
   puts "clock-report: $corner corner: flops $flops ps, macros $macros ps"
+
+  # Report the mean arrival, which the core's tree balances to
+  set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$flop_times]] / [llength $flop_times] }]
+  puts [format "clock-report: %s corner: mean arrival at the flops %.1f ps" $corner $mean]
 }
 
 if { $standalone } {

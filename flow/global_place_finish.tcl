@@ -1,0 +1,16 @@
+# Global placement finish: channel density limits and scan chains
+
+# Lift the channels' density limits
+# The cells have their places by now. With the partial blockages in place the
+# detailed placer had not finished after 15 minutes, and it takes seconds
+# without them.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+puts "Channels: density limits lifted, [llength [$block getBlockages]] blockages left"
+
+# Stitch the scan chains
+source $::env(MXU_FLOW)/scan_stitch.tcl
