@@ -4,10 +4,10 @@ Design review
 The plan of the block was reviewed before design work against the
 requirements alone, by working concrete cases through it and recomputing its
 budgets. Each row below gives a failing case that the review showed, its
-severity, the fix taken into :doc:`specification` and :doc:`interface` or the
+severity, the fix taken into *MXU specification* and *MXU interface* or the
 reason for none, and the test or run that covers it. Rows R1 to R12 come from
 the first review and rows S1 to S3 from a second review of the plan. Rows C1
-to C5 come from reading the records of the signed-off release run, and rows
+to C7 come from reading the records of the signed-off release runs, and rows
 F1 to F4 from a review, against the requirements alone, of the floorplan
 section rewritten after row C3.
 
@@ -49,7 +49,7 @@ section rewritten after row C3.
      - The accumulate latency is not visible at the ports, and the port
        distance of 13 cycles would fail the limit of 7 if printed as it is.
      - medium
-     - :doc:`interface` states the depths, the testbench subtracts them from
+     - *MXU interface* states the depths, the testbench subtracts them from
        the measured distance, and RTL assertions check the depths from
        operation to partial-product register and from there to the SRAM
        write.
@@ -188,7 +188,7 @@ section rewritten after row C3.
      - low
      - None in the RTL. The rotation case presents ``PIVOT``, ``PIVOT`` and
        ``ROT`` at every legal spacing, the mutant still survives, and
-       :doc:`verification` argues, without proof, that no legal sequence
+       *MXU verification* argues, without proof, that no legal sequence
        reaches it.
      - Rotation run, and the bench on hand-mutated copies of lines 91 to 94.
    * - C5
@@ -202,6 +202,31 @@ section rewritten after row C3.
      - Synthesis of run ``release2`` (``pair_a[0][0]`` to ``pair_a[7][23]``
        in the netlist) and the sign-off's ``rtl`` and ``equiv`` checks on
        ``release2_eco``, which passed.
+   * - C6
+     - The worst hold path at the fast corner of ``release_eco2`` was a scan
+       hop from bank 5's ``sum_word[0]`` in channel 1 to bank 8's
+       ``read_address_word[6]`` in channel 2. The chains ran through bands
+       of rows across the whole die, so the chains of the bank rows crossed
+       every group.
+     - low
+     - One walk runs down and up each channel in upright strips, then along
+       the band, and is cut into the 16 chains, which still differ by one
+       flop at most.
+     - Stitch of the placed database of ``release2`` both ways: hops between
+       a channel and another region fall from 174 (1,876 um) to 4 (187 um),
+       and the stitch wire from 18,129 to 14,087 um. Run ``release3``.
+   * - C7
+     - ``make views`` loaded the flow's ``6_final.sdc``, which puts a driver
+       on every input, before the functional constraints, so the timing
+       models counted the clock port's driver into every arc.
+     - medium
+     - The views read the routed database alone and then the constraints
+       of one mode without drivers. Both modes' constraints and the scan
+       order are written, a check stops on a missing or empty view, and a
+       load test reads LEF and both models beside a wrapper netlist.
+     - ``make views`` on ``release2_eco``: the slow model's latest clock
+       arc fell from 220.8 to 207.0 ps. ``make negative`` shows both checks
+       failing. Run ``release3``.
    * - F1
      - The ``clk`` pin faces the west macro of group 0, which sits flush with
        the south and west core edges, and the section said neither where the

@@ -1,80 +1,332 @@
 MXU integration notes
 =====================
 
-This page tells you what the block hands over to the core and how to place,
-clock, feed and time it there. The behaviour at the ports is defined in
-:doc:`interface`.
+This page tells you what the block hands over to the core and gives the
+figures that you need to place, clock, feed, time and test it there, each
+with the run that measured it. The behaviour at the ports is defined in
+*MXU interface*, and the construction of the block in *MXU specification*.
+Figures are for ``COLUMNS = 4``.
+
+Source of the figures
+---------------------
+
+The figures come from run ``release2_eco``, the latest signed-off database.
+It is the ECO round of run ``release2``, which ``make signoff`` built from a
+clean checkout of commit ``055f28a``, and its sign-off ended with SIGNOFF
+PASS. The floorplan check misses the plan's 60% fill in the bank channels
+and in one band quarter. That miss stands in ``signoff/pending`` and changes
+no figure on this page.
+
+==============================  ==========================================================
+Record                          What this page takes from it
+==============================  ==========================================================
+``runs/signoff_release2.rst``   Flow, sign-off and own checks of ``release2_eco``. Its
+                                title is *Sign-off run of the SLVT clock tree from a clean
+                                checkout*, and this page calls it the sign-off record.
+``runs/signoff.csv``            The sign-off's figures of ``release2_eco`` as numbers
+``runs/index.rst``              The rows of ``release2`` at commit ``055f28a``
+``README.rst``                  The limit of each figure, from its section Targets
+==============================  ==========================================================
+
+Where no record holds a figure, this page says that it was not measured and
+names the command that would measure it.
+
+The SRAM macro ``fakeregfile_128x64`` has a typical timing view only, which
+the sign-off derates by 10% at every corner. Every figure that rests on the
+SRAM's timing is therefore an estimate. This page marks each such figure
+*SRAM typical*, which covers the timing slack, the arcs of the Liberty
+models, the clock figures and the power.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views/``.
-Each timing model is written in an OpenROAD session of its own, with one
-corner loaded, from the functional constraints without input drivers.
+``make views FLOW_VARIANT=release2_eco`` writes the views of the routed
+block into ``build/views/``. None of them is committed. The target stops
+when a view is missing or empty. Each Liberty model is written at one
+corner in an OpenROAD session of its own, from the functional constraints
+without input drivers. Its arcs count from the ``clk`` pin with the block's
+tree propagated, so they contain the block's insertion delay.
 
-==================  =========================================================
-File                Content
-==================  =========================================================
-``mxu.gds``         Layout, streamed with the platform's layer map. The SRAM
-                    macros have no layout in the kit and stay empty cells.
-``mxu.lef``         Abstract: outline, pins and obstructions
-``mxu_slow.lib``    Timing model at SS, 0.63 V, 100 C
-``mxu_fast.lib``    Timing model at FF
-``mxu.v``           Routed netlist
-``mxu.spef``        Parasitics from the kit's extraction rules, which have
-                    one set for every corner
-``mxu.sdc``         Functional constraints as the tools resolved them
-==================  =========================================================
+=======================  ==========================================================
+File                     Content
+=======================  ==========================================================
+``mxu.gds``              Layout, streamed with the platform's layer map. The SRAM
+                         macros have no layout in the kit and stay empty cells.
+``mxu.lef``              Abstract with outline, pins and obstructions. Every layer
+                         that the block uses is obstructed over the whole outline.
+``mxu_slow.lib``         Timing model at SS, 0.63 V, 100 C, *SRAM typical*
+``mxu_fast.lib``         Timing model at FF, *SRAM typical*
+``mxu.v``                Routed netlist
+``mxu.spef``             Parasitics. The kit has one set of extraction rules for
+                         every corner, so one file serves both.
+``mxu_func.sdc``         Constraints of the functional mode, as the timer resolved
+                         them on the extracted tree
+``mxu_shift.sdc``        Constraints of the scan shift mode, resolved in the same way
+``mxu_scan_chains.txt``  Order of every scan chain, a copy of the flow's
+                         ``scan_chains.txt`` (see `Scan`_)
+=======================  ==========================================================
 
-The SRAM macro has a typical timing view only. Every figure that depends on
-it, the timing models among them, is an estimate.
+No record gives the arcs of the two models. Read them from ``mxu_slow.lib``
+and ``mxu_fast.lib`` once ``make views`` has run. When ``release2_eco`` was
+signed off, the target wrote GDS, LEF, Liberty per corner, netlist, SPEF and
+one SDC (sign-off record, section Own checks).
 
 Placement in the core
 ---------------------
 
-The block is a 3:2 rectangle with its long edge north, facing the vector
-register file. The operation, operand and result pins are on M5 along the
-north edge, the register port, reset and scan pins on M4 along the west edge,
-and ``clk`` at the south end of the west edge, where the core's clock spine
-ends. Signals use M1 to M7 inside the block. The supply pins are the M8 and
-M9 straps of the block's mesh, 1.6 um wide and 10.8 um apart.
+The block is a 3:2 rectangle of 208.440 by 139.050 um (28,983.6 um2) with
+its long edge north. The operation, operand and result pins lie on that
+edge, so turn it toward the vector register file. The outline has been
+fixed since RTL freeze (*MXU specification*, section Floorplan). The pin
+regions below are those of ``flow/pins.tcl``, given in um from the die's
+southwest corner for this outline. The LEF holds the exact pin positions.
 
-Clock and timing
-----------------
+=================================  =====  ====  =======================================  =====
+Pins                               Edge   Pins  Span (um)                                Layer
+=================================  =====  ====  =======================================  =====
+``op_valid``, ``op_data``          north  65    4.2 to 20.8, the west end                M5
+``opa_data``, ``opb_data``         north  384   25.0 to 129.2, the middle                M5
+``res_valid``, ``res_data``        north  257   133.4 to 204.3, the east part            M5
+``reg_*``, ``rst_n``, ``scan_*``   west   107   about 71.4 to 137.1, from 2 um above     M4
+                                                the bank stacks to 2 um below the north
+                                                edge
+``clk``                            west   1     2.0 to 7.0, the south end                M4
+=================================  =====  ====  =======================================  =====
 
-The block's tree starts at the ``clk`` pin. Its insertion delay at the slow
-corner is stated in the README with the run that measured it. The port
-budgets of the specification count from the mean clock arrival at the
-registers, so you balance the core's tree to that mean, not to the pin.
+The ``clk`` pin lies where the core's clock spine ends, facing the west
+macro of bank group 0. Signals use M1 to M7 inside the block.
 
-=====================================  ==============  ==============
-Ports                                  Input budget    Output budget
-=====================================  ==============  ==============
-``op_valid``, ``op_data``              510 ps
-``opa_data``, ``opb_data``             460 ps
-``res_valid``, ``res_data``                            460 ps
-``reg_*``, ``rst_n``                   400 ps          400 ps
-=====================================  ==============  ==============
+The supply pins are the straps of the block's mesh on M8 and M9, which carry
+no signals. The M8 straps are 0.544 um wide and run east and west, and the
+M9 straps are 1.6 um wide and cross them. Both lie on a 10.8 um pitch from
+an offset of 2.0 um (``flow/pdn.tcl``).
 
-A budget is the time that the core may take outside the block. Every input
-is registered near its pin and every output comes straight from a register.
+Latencies
+---------
 
-Reset and scan
---------------
+Cycle *t* is the cycle in which the core presents the operation (*MXU
+interface*, section Cycles and edges).
 
-``rst_n`` is synchronous. The first cycle in which the block accepts an
-operation and a register request after a reset is the first cycle with
-``rst_n`` high. In scan shift, hold ``scan_en`` high and clock at up to
-100 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and differ
-in length by one flop at most. The flow writes the order of every chain into
-``scan_chains.txt`` beside the placed database. The chains end on ordinary
-flops, never on a synchronizer.
+===============================  ======  ================================  ================================  =====
+Figure                           Cycles  From                              To                                Limit
+===============================  ======  ================================  ================================  =====
+Bank read latency, every bank    6       ``READ`` on ``op_valid`` and      ``res_valid`` and ``res_data``    7
+                                         ``op_data``, cycle *t*            in cycle *t + 6*
+Accumulate latency               4       Partial-product register of a     SRAM write of its bank word       7
+                                         product, edge *t + 3 + k*         at edge *t + 7 + k*
+Gram matrix of 16 users          4,096   First operation of a matrix on    First operation of the next       4,096
+                                         ``op_data``                       matrix
+===============================  ======  ================================  ================================  =====
+
+The three figures come from the bench in the sign-off of ``release2_eco``
+(sign-off record, section Sign-off, and ``bench_bank_read_cycles``,
+``bench_accumulate_cycles`` and ``bench_gram_cycles`` in
+``runs/signoff.csv``). They are cycle counts and do not rest on the SRAM's
+timing.
+
+The testbench measures the bank read latency as the distance from each
+``READ`` to its ``res_valid``. It pairs reads with results in order, and it
+reports the figure only when all 16 banks return after the same distance.
+It also checks in every cycle that ``res_valid`` comes exactly 6 cycles
+after a ``READ`` and at no other time.
+
+The partial-product register lies inside the array, so the testbench
+measures the accumulate latency at the ports. Each probe of the workload
+marks a ``GRAM`` whose products are the last update of a bank word. The
+testbench computes that word from the operands and finds the least
+distance from the ``GRAM`` on ``op_data`` to a ``READ`` on ``op_data``
+whose lane of ``res_data`` returns it. It
+subtracts 9, for the 3 cycles to the partial-product register, the 7
+further products and the edge by which the read follows the write, less
+the read's own 2 edges to the SRAM, and reports the largest result over
+the probes. The distance itself is the figure that you schedule by. A
+``READ`` presented 13 cycles after a ``GRAM`` is the first that returns its
+full update (*MXU interface*, section Latencies). Assertions in the RTL
+check the 3 cycles and the 4 cycles in every RTL run (*MXU specification*,
+section Accumulate latency).
+
+Clock
+-----
+
+The block's tree starts at the ``clk`` pin. The project's own report
+(``make clock-report``) takes the latest arrival at every flop and SRAM
+clock pin on the routed database with its extracted parasitics, and holds
+both corners to the limits that the specification sets at SS. It gives no
+mean arrival. The sign-off measures the mean arrival at the registers, from
+which the port budgets count.
+
+==================================  ================  =========  ==============  ==============
+Figure on ``release2_eco``          Report            Corner     Value           Limit
+==================================  ================  =========  ==============  ==============
+Insertion delay, latest sink        clock report      SS         308.9 ps        350 ps
+Insertion delay, latest sink        clock report      FF         219.8 ps        350 ps
+Skew                                clock report      SS         77.3 ps         80 ps
+Skew                                clock report      FF         70.6 ps         80 ps
+Mean arrival at the registers       sign-off          SS         236.1 ps
+Mean arrival at the registers       sign-off          FF         not measured
+Skew                                sign-off          not named  72.3 ps
+Port skew                           sign-off          not named  19.8 ps         51 ps
+Clock-pin slew                      sign-off          TT         30.6 ps
+==================================  ================  =========  ==============  ==============
+
+Every figure in the table is *SRAM typical*. The SRAM clock pins are sinks
+of the clock report, and their load, taken from the typical view, sits on
+the nets one level above the register leaves (*MXU specification*, section
+Clock tree). The clock report's figures stand in the sign-off record,
+section Own checks, and the sign-off's in its section Sign-off. That record
+names the corner of the mean arrival and of the slew, but not of the skew
+and the port skew. The port skew limit is 5% of the period, within which
+the registers at the ports must lie from the mean.
+
+Balance the core's tree to the mean arrival, not to the pin. Deliver the
+edge to ``clk`` ahead of the edge at the core's registers that face the
+block's ports, by the mean arrival at each corner, because the budgets of
+`Port timing`_ count from the block's register at that mean.
+
+The sign-off reports the mean at SS only, and no record gives it at FF. To
+measure it, load the routed database of ``release2_eco`` in OpenROAD with
+both corners and the flow's extracted parasitics, as
+``scripts/clock_report.tcl`` does, then source ``/opt/signoff/sdc.tcl`` and
+run ``mean_clock_arrival clk fast``.
+
+Port timing
+-----------
+
+A budget is the time that the core may take outside the block, counted from
+the mean clock arrival. Every input is registered near its pin and every
+output comes straight from a register (*MXU specification*, section Timing
+budgets).
+
+==========================================  ==============  ===============
+Ports                                       Input budget    Output budget
+==========================================  ==============  ===============
+``op_valid``, ``op_data``                   510 ps
+``opa_data``, ``opb_data``                  460 ps
+``res_valid``, ``res_data``                                 460 ps
+``reg_*``, ``rst_n``                        400 ps          400 ps
+every other port in ``func``                460 ps          460 ps
+every port in ``shift``                     4 ns            4 ns
+==========================================  ==============  ===============
+
+The minimum delay is 0 ps on every port. The sign-off drives every input
+with ``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF. Setup is closed
+at SS with 5% on-chip variation and 30 ps of uncertainty, and hold at SS and
+FF with 8 ps.
+
+The slack of ``release2_eco`` is *SRAM typical* (sign-off record, section
+Sign-off):
+
+=======  ======  ================  ================
+Mode     Corner  Setup slack       Hold slack
+=======  ======  ================  ================
+func     SS      +15.2 ps          +22.3 ps
+func     TT      +213.8 ps         +14.9 ps
+func     FF      +287.9 ps         +8.3 ps
+shift    SS      +5.44 ns          +22.3 ps
+shift    TT      +5.56 ns          +14.9 ps
+shift    FF      +5.62 ns          +8.3 ps
+=======  ======  ================  ================
+
+The worst setup path starts at bank 6's SRAM read data and runs through the
+bank adder, so it rests directly on the SRAM's typical view. The worst hold
+path ends at an address input of bank 0's SRAM. Both paths lie inside the
+block.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the block has no asynchronous
+reset. It is registered once near its pin and then fanned out. The capture
+of ``op_valid`` and of a register request takes ``rst_n`` straight from the
+pin, so nothing is accepted at an edge that ends a cycle with ``rst_n`` low.
+
+* One cycle with ``rst_n`` low resets the block.
+* ``res_valid`` and ``reg_ack`` are low in every cycle that follows a cycle
+  with ``rst_n`` low.
+* Every register of the map returns to its reset value, the sticky flags
+  clear, the rotation coefficients return to ``Ca = 1`` and ``Cb = 0``, and
+  every operation in flight is abandoned.
+* The SRAM keeps its contents, except the words that operations in flight
+  would still have written, whose contents are unspecified. A word that has
+  not been written since power-up is unspecified too.
+* The first cycle with ``rst_n`` high is the first in which an operation and
+  a register request are accepted. A request that you hold through the
+  reset is accepted in that cycle.
+
+*MXU interface*, section Reset, gives every case. The four-state reset
+check (``make xprop``) passed on the RTL and on the synthesized netlist in
+the own checks of ``release2_eco`` (sign-off record, section Own checks). It
+starts with every register and SRAM word unknown and holds ``rst_n`` low
+for one cycle and, in a second run, for three. From the second cycle after
+the first one with ``rst_n`` low, it expects ``res_valid`` and ``reg_ack``
+to be known and ``res_data`` and ``reg_rdata`` to be zero while their valid
+is low. A read of ``ID`` presented in the first cycle with ``rst_n`` high
+must be acknowledged two cycles later.
+
+Scan
+----
+
+=========================  ===========================================================
+Item                       Value
+=========================  ===========================================================
+Chains                     16, from ``scan_in[i]`` to ``scan_out[i]``
+Lengths                    Equal within one flop. The lengths of ``release2_eco``
+                           were not recorded (see below).
+Order file                 ``scan_chains.txt`` beside the placed database, and
+                           ``mxu_scan_chains.txt`` among the views
+Shift clock                ``clk`` at up to 100 MHz, the 10 ns of the ``shift`` mode
+``scan_en`` in shift       High, timed from its port with a 0 to 4 ns input delay
+``scan_en`` in operation   Low, held constant by the ``func`` constraints
+=========================  ===========================================================
+
+The flow swaps every flop for ``SDFHx1_ASAP7_75t_L`` and stitches the
+chains by location after global placement. From the next run on, the walk
+passes through each bank channel and then through the array band, so that
+the hops between flops stay inside a region. The order file gives the order
+of every chain. For each chain it has a line ``chain <i> <flops>
+scan_in[<i>] scan_out[<i>]``, followed by the flops from ``scan_in[i]`` to
+``scan_out[i]``, one instance name a line. The chain lines give the lengths
+of a run, and ``make scan FLOW_VARIANT=release2_eco SCAN_ODB=<database>``
+prints them for the database that it flushes.
+
+Each flop passes its ``QN`` output to the next flop's scan input, so the
+data is inverted at every flop. ``make scan`` prints the resulting polarity
+of every chain. On ``release2_eco`` it found the chains of the routed
+netlist as the order file gives them and passed after 1,198 shift cycles
+over all 16 chains (sign-off record, section Own checks).
+
+``scan_en`` drives the ``SE`` pin of every scan flop and of every clock
+gate, so every gated register shifts while it is high. Because the ``func``
+constraints hold ``scan_en`` at 0, only the ``shift`` mode times it, so
+change it in cycles of the shift clock. The scan flush shifts with
+``rst_n`` and ``scan_en`` high and captures single edges with ``scan_en``
+low, all with a 10 ns clock.
 
 Power
 -----
 
-The block's static drop is held to 2.5% of the supply on each rail, with
-each SRAM bank counted at 3 mW. The specification estimates 0.75% from the
-strap pitches, and the README gives the sign-off's figure where it has run. Where the core feeds the M9 straps
-through its own grid, that grid's drop adds to the block's, so the core and
-the block must share the limit between them.
+The sign-off measures power while the final netlist runs the workload case,
+three back-to-back Gram matrices at full rate (*MXU verification*, section
+Test cases). It then takes the static drop on each rail at that power. It
+counts each SRAM bank at 3 mW. The limit on the drop is 2.5% of the 0.7 V
+supply, 17.5 mV, on each rail (*MXU specification*, section Power grid).
+
+=================================  =======================  ==========================
+Figure on ``release2_eco``         Block                    Left for the core's grid
+=================================  =======================  ==========================
+Power at the workload, TT          101.4 mW
+Static drop, VDD                   1.28% (8.97 mV)          1.22% (8.53 mV)
+Static drop, VSS                   1.31% (9.15 mV)          1.19% (8.35 mV)
+=================================  =======================  ==========================
+
+Power and drop are *SRAM typical* (sign-off record, section Sign-off, and
+``power_mw`` in ``runs/signoff.csv``). Each share left for the core is the
+2.5% limit less the block's figure. Where the core feeds the M9 straps
+through its own grid, that grid's drop adds to the block's, so keep the
+drop of the core's grid up to the M9 straps within that share.
+
+Power and drop at SS and FF were not measured. The sign-off takes them at
+the corner that the ``[power]`` table of ``signoff/mxu.toml`` names, the
+typical corner when it names none. To measure them, name another corner
+there and run ``signoff run signoff/mxu.toml -D variant=release2_eco --only
+layout``.

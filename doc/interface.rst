@@ -5,7 +5,7 @@ This page defines everything that the core sees at the ports of ``mxu``: the
 signals, the operation encoding, the register map, the cycle timing of every
 transfer, and the outcome wherever two requests meet on one address or
 resource. You can verify the block from this page and the arithmetic in
-:doc:`specification`. Figures are for the planned ``COLUMNS = 4``.
+*MXU specification*. Figures are for the planned ``COLUMNS = 4``.
 
 Cycles and edges
 ----------------
@@ -133,7 +133,7 @@ What each operation computes
   The rotation unit takes ``a`` = element ``pivot`` of A and ``b`` = element
   ``pivot`` of B and computes the coefficients ``Ca`` (about ``a/r``) and
   ``Cb`` (about ``b/r``), with ``r = sqrt(|a|^2 + |b|^2)``, as
-  :doc:`specification` defines bit by bit. A pair with ``r = 0`` gives
+  *MXU specification* defines bit by bit. A pair with ``r = 0`` gives
   ``Ca = 1`` and ``Cb = 0``. The coefficients stay until the next ``PIVOT``
   or a reset, which sets ``Ca = 1`` and ``Cb = 0``. A ``PIVOT`` writes no bank.
 

@@ -11,7 +11,7 @@ vector register file and banked data memory, of the kind described in *A
 Novel Vector-Scalar Architecture for Mobile Baseband Processing*, Section 3.
 
 The ports, operations, registers and port timing are defined in
-:doc:`interface`. This page describes how the block is built: its units and
+*MXU interface*. This page describes how the block is built: its units and
 pipeline, the arithmetic, the schedules, the clocking and the floorplan.
 
 Data flow
@@ -20,7 +20,7 @@ Data flow
 The core's issue stage presents at most one decoded operation per cycle, with
 its operands A and B from the vector register file. There is no
 back-pressure: the core schedules the slot statically and keeps to the issue
-rules of :doc:`interface`.
+rules of *MXU interface*.
 
 ==================  ==========================  ===========================================================  =============
 Unit                Module                      Function                                                     Planned cells
@@ -183,7 +183,7 @@ Pipeline
 --------
 
 The pipeline follows the data from the north edge to the banks and back. The
-edges are those of :doc:`interface`, for an operation presented in cycle *t*.
+edges are those of *MXU interface*, for an operation presented in cycle *t*.
 
 =============  =================================================================================
 Edge           Register
@@ -240,7 +240,7 @@ Cycle  Stage
 =====  ================================================================================
 
 The southernmost banks set this schedule, and the nearer banks answer no
-earlier. The cycle counts are stated in :doc:`interface`.
+earlier. The cycle counts are stated in *MXU interface*.
 
 Accumulate latency
 ~~~~~~~~~~~~~~~~~~
@@ -248,7 +248,7 @@ Accumulate latency
 A product takes 4 cycles from its partial-product register to its bank word.
 The testbench cannot see that register. It measures at the ports the least
 distance from a ``GRAM`` to a ``READ`` that returns its whole update, and
-subtracts the stated depths, as :doc:`interface` shows. Assertions in the RTL
+subtracts the stated depths, as *MXU interface* shows. Assertions in the RTL
 check, in every RTL run, that the partial-product register of each column
 loads 3 cycles after its operation is sampled and that each product is
 written to its SRAM 4 cycles after its partial-product register. The

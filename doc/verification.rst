@@ -3,7 +3,7 @@ MXU verification
 
 The block is tested by a self-checking top-level testbench, ``tb/mxu_tb.sv``,
 against test cases that the reference model writes. The model,
-``model/mxu_model.py``, follows :doc:`interface` and :doc:`specification`
+``model/mxu_model.py``, follows *MXU interface* and *MXU specification*
 cycle by cycle at the ports and bit for bit in the arithmetic. The testbench
 was written from those two pages and the case format below, not from the RTL.
 
@@ -101,7 +101,7 @@ The workload run prints three figures.
   For each probe, the testbench computes the probe's expected word from the
   probe operation's operands, finds the least distance from the
   ``probe_op`` to a ``probe_read`` whose lane returns that word, and
-  subtracts 9, as :doc:`interface` derives. The figure is the largest over
+  subtracts 9, as *MXU interface* derives. The figure is the largest over
   the probes.
 
 Runs
