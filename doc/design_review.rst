@@ -160,8 +160,11 @@ section rewritten after row C3.
        hold repair at the tree and ECO stages.
      - ``make check-floorplan`` at the tree stage of run ``release2`` and on
        ``release2_eco`` (run records ``clock_release2.rst`` and
-       ``signoff_release2.rst``). The goal is still missed, at 61.3% to
-       64.4% and 63.5%.
+       ``signoff_release2.rst``), where the goal was still missed at 61.3%
+       to 64.4% and 63.5%. Placement at the lowest feasible density with
+       the channels held to 92% of it brought ``release3_eco`` to 56.6% to
+       57.3% in the channels and 60.2% in band quarter 1, which still
+       misses (run record ``fill_release3.rst``).
    * - C2
      - The tree was built from LVT cells and moved to SLVT after routing, so
        balancing and hold repair saw other delays than sign-off, and the

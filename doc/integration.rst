@@ -10,21 +10,21 @@ Figures are for ``COLUMNS = 4``.
 Source of the figures
 ---------------------
 
-The figures come from run ``release2_eco``, the latest signed-off database.
-It is the ECO round of run ``release2``, which ``make signoff`` built from a
-clean checkout of commit ``055f28a``, and its sign-off ended with SIGNOFF
-PASS. The floorplan check misses the plan's 60% fill in the bank channels
-and in one band quarter. That miss stands in ``signoff/pending`` and changes
-no figure on this page.
+The figures come from run ``release3_eco``, the latest signed-off database.
+It is the ECO round of run ``release3``, which ``make signoff`` built from a
+clean checkout of commit ``a655b51``, and its sign-off ended with SIGNOFF
+PASS. The floorplan check misses the plan's 60% fill in band quarter 1 by
+0.2 points. That miss stands in ``signoff/pending`` and changes no figure
+on this page.
 
 ==============================  ==========================================================
 Record                          What this page takes from it
 ==============================  ==========================================================
-``runs/signoff_release2.rst``   Flow, sign-off and own checks of ``release2_eco``. Its
+``runs/signoff_release3.rst``   Flow, sign-off and own checks of ``release3_eco``. Its
                                 title is *Sign-off run of the SLVT clock tree from a clean
                                 checkout*, and this page calls it the sign-off record.
-``runs/signoff.csv``            The sign-off's figures of ``release2_eco`` as numbers
-``runs/index.rst``              The rows of ``release2`` at commit ``055f28a``
+``runs/signoff.csv``            The sign-off's figures of ``release3_eco`` as numbers
+``runs/index.rst``              The rows of ``release3`` at commit ``a655b51``
 ``README.rst``                  The limit of each figure, from its section Targets
 ==============================  ==========================================================
 
@@ -40,7 +40,7 @@ models, the clock figures and the power.
 Hand-off views
 --------------
 
-``make views FLOW_VARIANT=release2_eco`` writes the views of the routed
+``make views FLOW_VARIANT=release3_eco`` writes the views of the routed
 block into ``build/views/``. None of them is committed. The target stops
 when a view is missing or empty. Each Liberty model is written at one
 corner in an OpenROAD session of its own, from the functional constraints
@@ -67,9 +67,9 @@ File                     Content
 =======================  ==========================================================
 
 No record gives the arcs of the two models. Read them from ``mxu_slow.lib``
-and ``mxu_fast.lib`` once ``make views`` has run. When ``release2_eco`` was
-signed off, the target wrote GDS, LEF, Liberty per corner, netlist, SPEF and
-one SDC (sign-off record, section Own checks).
+and ``mxu_fast.lib`` once ``make views`` has run. On ``release3_eco`` the
+target wrote and checked all nine views and loaded them beside a wrapper
+netlist (sign-off record, section Own checks).
 
 Placement in the core
 ---------------------
@@ -118,7 +118,7 @@ Gram matrix of 16 users          4,096   First operation of a matrix on    First
                                          ``op_data``                       matrix
 ===============================  ======  ================================  ================================  =====
 
-The three figures come from the bench in the sign-off of ``release2_eco``
+The three figures come from the bench in the sign-off of ``release3_eco``
 (sign-off record, section Sign-off, and ``bench_bank_read_cycles``,
 ``bench_accumulate_cycles`` and ``bench_gram_cycles`` in
 ``runs/signoff.csv``). They are cycle counts and do not rest on the SRAM's
@@ -156,38 +156,35 @@ mean arrival. The sign-off measures the mean arrival at the registers, from
 which the port budgets count.
 
 ==================================  ================  =========  ==============  ==============
-Figure on ``release2_eco``          Report            Corner     Value           Limit
+Figure on ``release3_eco``          Report            Corner     Value           Limit
 ==================================  ================  =========  ==============  ==============
-Insertion delay, latest sink        clock report      SS         308.9 ps        350 ps
-Insertion delay, latest sink        clock report      FF         219.8 ps        350 ps
-Skew                                clock report      SS         77.3 ps         80 ps
-Skew                                clock report      FF         70.6 ps         80 ps
-Mean arrival at the registers       sign-off          SS         236.1 ps
-Mean arrival at the registers       sign-off          FF         not measured
-Skew                                sign-off          not named  72.3 ps
-Port skew                           sign-off          not named  19.8 ps         51 ps
-Clock-pin slew                      sign-off          TT         30.6 ps
+Insertion delay, latest sink        clock report      SS         313.0 ps        350 ps
+Insertion delay, latest sink        clock report      FF         219.9 ps        350 ps
+Skew                                clock report      SS         70.4 ps         80 ps
+Skew                                clock report      FF         61.8 ps         80 ps
+Mean arrival at the flops           clock report      SS         263.0 ps
+Mean arrival at the flops           clock report      FF         178.0 ps
+Mean arrival at the registers       sign-off          SS         242.2 ps
+Mean arrival at the registers       sign-off          FF         164.6 ps
+Skew                                sign-off          not named  65.4 ps
+Port skew                           sign-off          SS         38.3 ps         50.9 ps
+Clock-pin slew                      sign-off          TT         26.2 ps
 ==================================  ================  =========  ==============  ==============
 
 Every figure in the table is *SRAM typical*. The SRAM clock pins are sinks
 of the clock report, and their load, taken from the typical view, sits on
 the nets one level above the register leaves (*MXU specification*, section
 Clock tree). The clock report's figures stand in the sign-off record,
-section Own checks, and the sign-off's in its section Sign-off. That record
-names the corner of the mean arrival and of the slew, but not of the skew
-and the port skew. The port skew limit is 5% of the period, within which
-the registers at the ports must lie from the mean.
+section Own checks, and the sign-off's in its section Sign-off. The clock
+report's mean is over the flops alone, and the sign-off's over the
+registers by its own extraction, so the two differ. The port skew limit is
+5% of the period, within which the registers at the ports must lie from
+the mean.
 
 Balance the core's tree to the mean arrival, not to the pin. Deliver the
 edge to ``clk`` ahead of the edge at the core's registers that face the
 block's ports, by the mean arrival at each corner, because the budgets of
 `Port timing`_ count from the block's register at that mean.
-
-The sign-off reports the mean at SS only, and no record gives it at FF. To
-measure it, load the routed database of ``release2_eco`` in OpenROAD with
-both corners and the flow's extracted parasitics, as
-``scripts/clock_report.tcl`` does, then source ``/opt/signoff/sdc.tcl`` and
-run ``mean_clock_arrival clk fast``.
 
 Port timing
 -----------
@@ -213,24 +210,24 @@ with ``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF. Setup is closed
 at SS with 5% on-chip variation and 30 ps of uncertainty, and hold at SS and
 FF with 8 ps.
 
-The slack of ``release2_eco`` is *SRAM typical* (sign-off record, section
+The slack of ``release3_eco`` is *SRAM typical* (sign-off record, section
 Sign-off):
 
 =======  ======  ================  ================
 Mode     Corner  Setup slack       Hold slack
 =======  ======  ================  ================
-func     SS      +15.2 ps          +22.3 ps
-func     TT      +213.8 ps         +14.9 ps
-func     FF      +287.9 ps         +8.3 ps
-shift    SS      +5.44 ns          +22.3 ps
-shift    TT      +5.56 ns          +14.9 ps
-shift    FF      +5.62 ns          +8.3 ps
+func     SS      +3.3 ps           +19.5 ps
+func     TT      +187.5 ps         +13.3 ps
+func     FF      +264.5 ps         +2.9 ps
+shift    SS      +5.42 ns          +19.5 ps
+shift    TT      +5.55 ns          +13.3 ps
+shift    FF      +5.61 ns          +2.9 ps
 =======  ======  ================  ================
 
-The worst setup path starts at bank 6's SRAM read data and runs through the
-bank adder, so it rests directly on the SRAM's typical view. The worst hold
-path ends at an address input of bank 0's SRAM. Both paths lie inside the
-block.
+The worst setup path runs inside column 3's complex multiplier, from
+``multiply_shift[2]`` to ``product_i[10]``. The worst hold path runs from
+bank 1's ``crossbar_word[3]`` register into bank 1's SRAM, so it rests
+directly on the SRAM's typical view. Both paths lie inside the block.
 
 Reset
 -----
@@ -255,7 +252,7 @@ pin, so nothing is accepted at an edge that ends a cycle with ``rst_n`` low.
 
 *MXU interface*, section Reset, gives every case. The four-state reset
 check (``make xprop``) passed on the RTL and on the synthesized netlist in
-the own checks of ``release2_eco`` (sign-off record, section Own checks). It
+the own checks of ``release3_eco`` (sign-off record, section Own checks). It
 starts with every register and SRAM word unknown and holds ``rst_n`` low
 for one cycle and, in a second run, for three. From the second cycle after
 the first one with ``rst_n`` low, it expects ``res_valid`` and ``reg_ack``
@@ -270,8 +267,7 @@ Scan
 Item                       Value
 =========================  ===========================================================
 Chains                     16, from ``scan_in[i]`` to ``scan_out[i]``
-Lengths                    Equal within one flop. The lengths of ``release2_eco``
-                           were not recorded (see below).
+Lengths                    566 or 567 flops on ``release3_eco``
 Order file                 ``scan_chains.txt`` beside the placed database, and
                            ``mxu_scan_chains.txt`` among the views
 Shift clock                ``clk`` at up to 100 MHz, the 10 ns of the ``shift`` mode
@@ -280,19 +276,19 @@ Shift clock                ``clk`` at up to 100 MHz, the 10 ns of the ``shift`` 
 =========================  ===========================================================
 
 The flow swaps every flop for ``SDFHx1_ASAP7_75t_L`` and stitches the
-chains by location after global placement. From the next run on, the walk
-passes through each bank channel and then through the array band, so that
-the hops between flops stay inside a region. The order file gives the order
+chains by location after global placement. The walk passes through each
+bank channel and then through the array band, so that the hops between
+flops stay inside a region. The order file gives the order
 of every chain. For each chain it has a line ``chain <i> <flops>
 scan_in[<i>] scan_out[<i>]``, followed by the flops from ``scan_in[i]`` to
 ``scan_out[i]``, one instance name a line. The chain lines give the lengths
-of a run, and ``make scan FLOW_VARIANT=release2_eco SCAN_ODB=<database>``
+of a run, and ``make scan FLOW_VARIANT=release3_eco SCAN_ODB=<database>``
 prints them for the database that it flushes.
 
 Each flop passes its ``QN`` output to the next flop's scan input, so the
 data is inverted at every flop. ``make scan`` prints the resulting polarity
-of every chain. On ``release2_eco`` it found the chains of the routed
-netlist as the order file gives them and passed after 1,198 shift cycles
+of every chain. On ``release3_eco`` it found the chains of the routed
+netlist as the order file gives them and passed after 3,155 shift cycles
 over all 16 chains (sign-off record, section Own checks).
 
 ``scan_en`` drives the ``SE`` pin of every scan flop and of every clock
@@ -312,7 +308,7 @@ counts each SRAM bank at 3 mW. The limit on the drop is 2.5% of the 0.7 V
 supply, 17.5 mV, on each rail (*MXU specification*, section Power grid).
 
 =================================  =======================  ==========================
-Figure on ``release2_eco``         Block                    Left for the core's grid
+Figure on ``release3_eco``         Block                    Left for the core's grid
 =================================  =======================  ==========================
 Power at the workload, TT          101.4 mW
 Static drop, VDD                   1.28% (8.97 mV)          1.22% (8.53 mV)
@@ -328,5 +324,5 @@ drop of the core's grid up to the M9 straps within that share.
 Power and drop at SS and FF were not measured. The sign-off takes them at
 the corner that the ``[power]`` table of ``signoff/mxu.toml`` names, the
 typical corner when it names none. To measure them, name another corner
-there and run ``signoff run signoff/mxu.toml -D variant=release2_eco --only
+there and run ``signoff run signoff/mxu.toml -D variant=release3_eco --only
 layout``.

@@ -380,11 +380,15 @@ on either side give a channel of 21.44 um. A group is then 38.16 um wide.
 The three gaps between groups share the remaining 51.48 um, 17.16 um each,
 which leaves rows of 13.16 um between the halos. The flow removes rows
 shorter than 14 um, which would get no tap cells, so the gaps are covered by
-placement blockages. The first placements filled the channels to 43% to
-57%. In run ``release2_eco`` the routed channels are 61.3% to 64.4% full,
-over the 60% that the floorplan check allows. The clock tree's leaf
-buffers, which the sizing leaves out, take as much of each channel as its
-hold buffers, about 3% each (run record ``clock_release2.rst``).
+placement blockages. The clock tree's leaf buffers, which the sizing
+leaves out, take as much of each channel as its hold buffers, about 3%
+each (run record ``clock_release2.rst``), so the tree stage adds six to
+eight points to a channel's fill against four to five in the band. Global
+placement therefore runs at the lowest density that the cells allow, and a
+partial blockage over each channel holds it to 92% of that density until
+the cells have their places. In run ``release3_eco`` the routed channels
+are 56.6% to 57.3% full, within the 60% that the floorplan check allows
+(run record ``fill_release3.rst``).
 
 North of the banks lies the array band, which the placer fills by timing.
 The four columns gather in the middle of the band, under the operand

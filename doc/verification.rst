@@ -196,6 +196,9 @@ Clock insertion delay, skew   ``make clock-report``     The placed database, whi
                                                         tree
 Four-state reset              ``make xprop``            The synthesized netlist with the D input of   ``reg_ack unknown``, ``XPROP FAIL``
                                                         the ``reg_ack`` flop tied to ``1'bx``
+Hand-off views                ``make views``            An empty folder, then stand-in views with     ``mxu.lef missing``, ``mxu_fast.lib
+                                                        ``mxu_fast.lib`` empty and a LEF without      0 bytes, empty``, ``VIEWS FAIL``,
+                                                        the block                                     ``VIEWS LOAD FAIL``
 ============================  ========================  ============================================  ====================================
 
 The utilization check counts the synthesized cells, the taps and the macros

@@ -44,6 +44,14 @@ ctsg        055f28a+  clock tree          -1.7       -3.1         +9.4    n/a   
 release2    055f28a   global route        -1.4       -2.6         +5.2    none       n/a    8,666.5      ``signoff_release2.rst``
 release2    055f28a   GDS, one ECO,       +15.2      0            +8.3    none       0      8,666.5      ``signoff_release2.rst``
                       sign-off
+plda        7381b7f+  clock tree          -0.6       -1.2         +9.3    n/a        n/a    8,666.5      ``fill_release3.rst``
+pldb        7381b7f+  placement, stopped  not run    not run      n/a     n/a        n/a    8,666.5      ``fill_release3.rst``
+release3    a59abac   placement, stopped  not run    not run      n/a     n/a        n/a    8,666.5      ``fill_release3.rst``
+release3    a655b51   placement           -2.1       -8.9         n/a     n/a        n/a    8,666.5      ``fill_release3.rst``
+release3    a655b51   clock tree          +0.4       0            +8.8    n/a        n/a    8,666.5      ``fill_release3.rst``
+release3    a655b51   global route        -1.9       -6.0         +9.8    none       n/a    8,666.5      ``signoff_release3.rst``
+release3    a655b51   GDS, one ECO,       +3.3       0            +2.9    none       0      8,666.5      ``signoff_release3.rst``
+                      sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
