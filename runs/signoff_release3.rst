@@ -167,3 +167,19 @@ slow corner), so each model was written with one corner loaded. The
 wrapper's load test uses a propagated clock. With an ideal clock the timer
 takes the block's internal tree out of the arcs, which an integrator should
 know when reading the models.
+
+Release bars
+------------
+
+``signoff run signoff/mxu.toml -D variant=release3_eco --release -j 4`` ran
+on the same build beside the project's own checks and took 3,207 s::
+
+    PASS  mutants      2 of 2 items passed, 3196 s
+            note: survivor 19 (all): rtl/mxu_rotation.sv:93: bit 1 of a constant inverted in 'pair_b[PAIR_DELAY]', ...
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mxu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars pass, and ``record`` finds the figures of ``runs/signoff.csv``
+again. The sign-off command does not judge the project's own fill check,
+which failed, and ``signoff/pending`` still holds ``floorplan_fill``. So
+``make signoff`` did not pass, and no commit is declared release 1.0.
