@@ -74,6 +74,7 @@ export POST_FLOORPLAN_TCL = $(MXU_FLOW)/scan_replace.tcl
 # it. ASAP7 rows under 14 um get no taps, so shorter rows are removed.
 export MXU_CHANNEL_DENSITY       = 0.50
 export MXU_CHANNEL_PLACE_DENSITY = 92
+export MXU_BAND_PLACE_DENSITY    = 100 95 100 100
 export MXU_HOLD_BUFFERS          = 1000
 export MXU_MIN_ROW               = 14
 export MACRO_PLACEMENT_TCL       = $(MXU_FLOW)/macro_place.tcl
@@ -134,3 +135,10 @@ export SETUP_SLACK_MARGIN     = 0
 # The flow's arguments leave out -allow_congestion, so any overflow stops
 # the run here, before detailed routing.
 export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route_report.tcl
+
+# ECO
+# Rerouting the ECO's changes cost release3_eco 24 ps of setup at the slow
+# corner and 7 ps of hold at the fast one against the repair's estimate, so
+# the ECO repairs to wider margins than the tree stage.
+export MXU_ECO_SETUP_MARGIN = 25
+export MXU_ECO_HOLD_MARGIN  = 15

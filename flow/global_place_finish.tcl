@@ -1,6 +1,6 @@
-# Global placement finish: channel density limits and scan chains
+# Global placement finish: density limits and scan chains
 
-# Lift the channels' density limits
+# Lift the density limits
 # The cells have their places by now. With the partial blockages in place the
 # detailed placer had not finished after 15 minutes, and it takes seconds
 # without them.
@@ -10,7 +10,7 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-puts "Channels: density limits lifted, [llength [$block getBlockages]] blockages left"
+puts "Channels and band: density limits lifted, [llength [$block getBlockages]] blockages left"
 
 # Stitch the scan chains
 source $::env(MXU_FLOW)/scan_stitch.tcl

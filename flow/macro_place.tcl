@@ -154,3 +154,19 @@ for { set group 0 } { $group < 4 } { incr group } {
   create_blockage -region [list $x0 $core_y0 $x1 [expr { $core_y0 + $stack_height }]] -max_density $channel_density
   puts "Channel $group: placement density held to $channel_density% of the target"
 }
+
+# Hold band quarters below the target where their repairs need room
+# Band quarter 1 holds the operand port registers. Their port hold repair
+# adds about 1,200 buffers at the tree stage, so it gets the same treatment
+# as the channels. Quarters are counted from the west, as the fill check
+# counts them.
+set quarter_width [expr { ($core_x1 - $core_x0) / 4.0 }]
+set quarter 0
+foreach band_density $::env(MXU_BAND_PLACE_DENSITY) {
+  if { $band_density < 100 } {
+    set x0 [expr { $core_x0 + $quarter * $quarter_width }]
+    create_blockage -region [list $x0 $stack_top [expr { $x0 + $quarter_width }] $core_y1] -max_density $band_density
+    puts "Band quarter $quarter: placement density held to $band_density% of the target"
+  }
+  incr quarter
+}
