@@ -27,21 +27,24 @@ Clock tree, slow corner                insertion 336.3 ps, skew 74.3 ps,
 Global route                           no overflow, 593,937 um, 428 hold buffers,
                                        26 min
 Global route, slow and fast corner     setup WNS -1.9 ps, hold WNS +19.1 and +9.8 ps
+Global route, slow corner              insertion 348.6 ps, skew 78.3 ps
+Global route, fast corner              insertion 251.0 ps, skew 79.1 ps
 Detailed route                         0 violations, 55 min
-Routed, slow corner                    setup WNS +9.6 ps, insertion 348.6 ps,
-                                       skew 78.3 ps
-Routed, fast corner                    hold WNS -2.8 ps, insertion 251.0 ps,
-                                       skew 79.1 ps
+Routed, slow corner                    setup WNS +9.6 ps
+Routed, fast corner                    hold WNS -2.8 ps
 ECO round                              10 slew misses and hold misses of up to
                                        2.8 ps repaired, 1,495 cells new or
                                        changed, 443 nets touched
 ECO, rerouted                          0 violations, 35 min
 =====================================  ==============================================
 
-The route-stage figures come from the flow's final report on ``6_final``
-before the ECO. On ``release3_eco`` with the flow's extracted parasitics,
-the own clock report gives 313.0 ps and 70.4 ps (section Own checks). The
-40 ps between the two reports was not investigated. The ECO's own
+The insertion and skew at global route come from the clock report that the
+global route stage runs on its own parasitic estimates. Those estimates put
+about 35 ps more on the tree than extraction does, since on
+``release3_eco`` with extracted parasitics the own clock report gives
+313.0 ps and 70.4 ps (section Own checks). The setup and hold figures of
+the routed database come from the flow's final report on ``6_final`` before
+the ECO. The ECO's own
 extraction after rerouting left setup short at the slow corner, where
 sign-off sees +3.3 ps::
 
@@ -135,7 +138,6 @@ buffers against 4,234. The evener placement spread each unit's
 registers over more rows. The margins that the closure asked to keep
 (+15.7 ps setup at SS, +9.9 ps hold at FF, 308.4 ps insertion) are not
 kept.
-=====================================  ==============================================
 
 Hand-off views
 --------------
