@@ -114,14 +114,15 @@ negative:
 $(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
 	scripts/negative_checks.sh $(FLOW_VARIANT) $*
 
-# Continuous integration: generated cases up to date, model checks, bench,
-# mutants and coverage, the flow through placement with its early sign-off,
+# Continuous integration: generated cases up to date, model checks, the
+# formal proof behind the surviving rotation mutant, bench, mutants and
+# coverage, the flow through placement with its early sign-off,
 # the floorplan and scan checks, the four-state reset run, and the own checks
 # on spoiled inputs. A step waits only for the steps whose files it reads, so
 # a failed step stops those alone. Each step writes a log of its own under
 # build/ci, which is printed when the step ends.
 CI_LOGS = build/ci
-CI_STEPS = $(addprefix ci-,vectors vectors-diff model function synth xprop place early floorplan scan negative)
+CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal function synth xprop place early floorplan scan negative)
 
 .PHONY: ci-summary $(CI_STEPS)
 
@@ -137,8 +138,8 @@ ci:
 	exit $$status
 
 # Thread counts are pinned so that at most 15 threads are busy at once. The
-# flow's 8 run beside the model checks' 1, the function sign-off's 5 and the
-# reset run's 1. Once the block is placed, the early sign-off's 4, the
+# flow's 8 run beside the model checks' 1, the formal proof's 1, the function
+# sign-off's 5 and the reset run's 1. Once the block is placed, the early sign-off's 4, the
 # floorplan check's 1, the scan flush's 2 and at most 8 of the checks on
 # spoiled inputs share the machine.
 # The early sign-off audits its two modes side by side only from 4 threads on.
@@ -148,6 +149,7 @@ ci:
 ci-vectors: CI_COMMAND = python3 model/make_cases.py
 ci-vectors-diff: CI_COMMAND = git diff --exit-code -- tests/cases
 ci-model: CI_COMMAND = python3 model/test_model.py
+ci-formal: CI_COMMAND = $(MAKE) -j1 formal
 ci-function: CI_COMMAND = signoff run signoff/mxu.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci-function
 ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=8
 ci-xprop: CI_COMMAND = COLUMNS=$(COLUMNS) scripts/xprop.sh $(RESULTS)/1_2_yosys.v
@@ -312,3 +314,9 @@ signoff:
 	$(MAKE) final
 	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
 	scripts/signoff_all.sh $(FLOW_VARIANT)_eco $(NUM_CORES)
+
+# Prove that no accepted ROT copies coefficients scaled from differing pair
+# stages, and show that the proof fails with rule I5 shortened
+.PHONY: formal
+formal:
+	formal/mutant_proof.sh

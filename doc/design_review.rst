@@ -190,10 +190,14 @@ section rewritten after row C3.
        the delay line instead of stage 7 survived the sign-off's draw.
      - low
      - None in the RTL. The rotation case presents ``PIVOT``, ``PIVOT`` and
-       ``ROT`` at every legal spacing, the mutant still survives, and
-       *MXU verification* argues, without proof, that no legal sequence
-       reaches it.
-     - Rotation run, and the bench on hand-mutated copies of lines 91 to 94.
+       ``ROT`` at every legal spacing and the mutant still survives. A
+       formal proof on the unmodified RTL shows that, after a reset and for
+       any input sequence, no accepted ``ROT`` copies coefficients scaled
+       while stages 5 and 7 differed. *MXU verification* gives the two facts
+       of the RTL that carry this to the ports.
+     - ``make formal``, which passes by k-induction and fails on a copy
+       with rule I5 cut to 9 cycles, the rotation run, and the bench on
+       hand-mutated copies of lines 91 to 94.
    * - C5
      - The rotation unit's pivot pair registers were renamed by synthesis,
        so the sign-off checked their cones by random simulation under a

@@ -121,13 +121,17 @@ Each run reads ``tests/cases/<test>.txt``, has a watchdog, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 seconds
 in Verilator.
 
+Surviving mutant
+~~~~~~~~~~~~~~~~
+
 The sign-off draws 30 mutants of the whole design and 20 of its control
 logic on each run. In the clean sign-off runs of commits ``99e51e0`` and
 ``055f28a`` the same mutant survived (run records ``signoff_release.rst``
-and ``signoff_release2.rst``). It inverts bit 1 of
-the stage index in ``pair_b[PAIR_DELAY]`` on line 93 of
-``rtl/mxu_rotation.sv``, so that the scaling stage reads the pivot element
-``b`` from stage 5 of the pair delay line instead of stage 7.
+and ``signoff_release2.rst``). It inverts bit 1 of the stage index in
+``pair_b[PAIR_DELAY]`` on line 93 of ``rtl/mxu_rotation.sv``, so that the
+scaling stage reads the pivot element ``b`` from stage 5 of the pair delay
+line instead of stage 7. The same change on lines 91, 92 and 94 reads the
+other parts of the pair from stage 5.
 
 The ``rotation`` case ends with a section aimed at it. The section presents
 ``PIVOT``, ``PIVOT`` and ``ROT`` at every pair of spacings from 2 to 17
@@ -141,9 +145,10 @@ model.
 
 The section does not kill the mutant. The bench was run on a copy of the
 repository with the mutation made by hand, on line 93 and then in turn on
-lines 91, 92 and 94, which read the other parts of the pair. Every run of
-every copy ended with ``BENCH PASS``. The mutant cannot be reached from the
-ports, for the following reason. For a ``PIVOT`` presented in cycle *t*:
+lines 91, 92 and 94. Every run of every copy ended with ``BENCH PASS``,
+which shows only that the 64 sequences do not tell the mutant apart. The
+reason that no sequence can is the following. For a ``PIVOT`` presented in
+cycle *t*:
 
 #. The sequencer accepts it at edge *t + 1*, and stage 0 of the delay line
    loads the pair at that edge. Stage 0 loads for an accepted ``PIVOT``
@@ -166,9 +171,84 @@ ports, for the following reason. For a ``PIVOT`` presented in cycle *t*:
 A dropped ``PIVOT`` does not load the delay line. A reset clears the valid
 bits of the rotation pipeline and returns the coefficients to ``Ca = 1`` and
 ``Cb = 0``. So sequences that break the issue rules or contain resets cannot
-expose the mutant either. The same argument covers lines 91, 92 and 94. This
-is argued and not proved. The bench runs on the mutated copies show only
-that the 64 sequences of the ``rotation`` case do not tell the mutant apart.
+expose the mutant either.
+
+Formal proof
+~~~~~~~~~~~~
+
+You run the formal proof of this argument with ``make formal``. It checks
+the unmodified RTL with SymbiYosys, writes its work to ``build/formal``, and
+ends with ``FORMAL PASS`` or ``FORMAL FAIL``. It passes only when the proof
+holds, the spoiled copy described below fails, and both covers are reached.
+The whole run takes 10 s.
+
+The check module ``formal/mxu_coefficient_check.sv`` instantiates ``mxu``
+with every input free and every output open. Yosys keeps only the cone of the
+checks, which is the sequencer with its issue rules and operand registers,
+the internal reset register, and the valid bits and pair delay line of the
+rotation unit. The run stops if that cone holds a latch, a gated clock or a
+multiplier.
+
+Beside the coefficient register the module keeps a shadow bit that loads
+at the same edges. Reset clears it. At an edge where ``valid[8]`` is high it
+loads whether ``pair_a`` or ``pair_b`` differed between stages 5 and 7 at the
+scaling edge before. An accepted ``ROT`` copies the coefficients at an edge
+where ``column_rotate`` and the ``column_load`` bit of any column are high.
+At that edge ``mxu_staging`` loads ``coefficient_a_q``, ``coefficient_b_q``
+and ``u_q`` from the coefficients.
+
+=======================  ===========================================================
+Property                 Statement
+=======================  ===========================================================
+``coefficients_clean``   No accepted ``ROT`` copies the coefficients while the
+                         shadow bit is set.
+``next_load_pending``    While the shadow bit is set, ``valid[7]`` or ``valid[8]``
+                         is high, so the next ``PIVOT`` loads its coefficients
+                         within two edges. The induction needs this step.
+``tainted_loaded``       Cover. The shadow bit is set.
+``rotation_copied``      Cover. An accepted ``ROT`` copies the coefficients.
+=======================  ===========================================================
+
+The properties are checked in every cycle after the first edge at which the
+internal reset register is high, which every reset that *MXU interface*
+describes gives.
+No input is constrained, so the proof takes in sequences that break the
+issue rules and resets of any length at any time. It holds for
+``COLUMNS = 4`` and under the two-valued logic of the formal tools.
+
+The spoiled copy is the sequencer with the rule I5 window cut from 16 to 9
+cycles, which the script writes into ``build/formal``. In its
+counterexample the reset is high at step 0, the sequencer accepts a
+``PIVOT`` at step 1 and a second one with another pair at step 3, and a
+``ROT`` accepted at step 12 copies the first ``PIVOT``'s coefficients.
+
+=========  ==========================  ================================================  ======
+Part       Design                      Result                                            Time
+=========  ==========================  ================================================  ======
+proof      RTL as written              Both assertions hold, by k-induction over 14      3 s
+                                       steps with ``smtbmc`` and ``yices``
+spoiled    Rule I5 window of 9 cycles  ``coefficients_clean`` fails at step 12           4 s
+cover      RTL as written              Shadow bit set at step 11, ``ROT`` copy at        3 s
+                                       step 1
+=========  ==========================  ================================================  ======
+
+Two facts take the proof to the ports. They are read from the RTL and are
+not checked by the tools.
+
+* The mutant's coefficient register equals the design's while the shadow bit
+  is clear. The mutation changes only the parts that the scaling stage
+  multiplies, and these are equal when stages 5 and 7 agree. The norm, the
+  exponent and the zero flag come from stage 0 in both.
+* A ``GRAM`` load also copies the coefficients into ``coefficient_a_q`` and
+  ``coefficient_b_q``, but the column reads that copy only while
+  ``rotate_q`` is set. Only a ``ROT`` load sets ``rotate_q``, and it
+  reloads the copy at the same edge.
+
+With these facts, no sequence at the ports in functional operation tells
+the mutant apart from the design. The shadow bit compares all four parts of
+the pair, so this holds for each of lines 91 to 94. The scan chains of the
+netlist read the coefficient register directly, so it holds only with
+``scan_en`` at 0.
 
 Own checks
 ----------
