@@ -138,7 +138,9 @@ export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route_report.tcl
 
 # ECO
 # Rerouting the ECO's changes cost release3_eco 24 ps of setup at the slow
-# corner and 7 ps of hold at the fast one against the repair's estimate, so
-# the ECO repairs to wider margins than the tree stage.
+# corner against the repair's estimate, so the ECO repairs setup to a margin
+# of its own. Its hold margin stays at the tree stage's 10 ps. In
+# release3_eco 1,440 endpoints, most of them scan inputs in the bank
+# channels, held between 10 and 15 ps at the fast corner, and a wider
+# margin would fill the channels past the plan's 60%.
 export MXU_ECO_SETUP_MARGIN = 25
-export MXU_ECO_HOLD_MARGIN  = 15

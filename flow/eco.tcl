@@ -122,7 +122,7 @@ report_slew "after slew repair"
 
 # Repair setup and hold
 repair_timing -setup -hold -verbose \
-  -setup_margin $::env(MXU_ECO_SETUP_MARGIN) -hold_margin $::env(MXU_ECO_HOLD_MARGIN)
+  -setup_margin $::env(MXU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_slack "repaired"
 
 # Legalize new and resized cells only
