@@ -7,7 +7,7 @@ budgets. Each row below gives a failing case that the review showed, its
 severity, the fix taken into *MXU specification* and *MXU interface* or the
 reason for none, and the test or run that covers it. Rows R1 to R12 come from
 the first review and rows S1 to S3 from a second review of the plan. Rows C1
-to C7 come from reading the records of the signed-off release runs, and rows
+to C8 come from reading the records of the signed-off release runs, and rows
 F1 to F4 from a review, against the requirements alone, of the floorplan
 section rewritten after row C3.
 
@@ -101,7 +101,8 @@ section rewritten after row C3.
      - ``make check-floorplan`` on the placed and final databases, which
        holds each channel to 60% fill. The ``base`` placement fills them to
        55.1% to 56.7%, and the final database of ``release_eco2`` to 63.2%
-       to 64.7%, a miss listed in ``signoff/pending``.
+       to 64.7%, a miss. ``release5_eco`` is within the goal at 55.7% to
+       58.9% (row C1).
    * - R11
      - The west quarter of the array band held column 0, the rotation unit,
        the sequencer and the register block, filled to 91%.
@@ -111,8 +112,8 @@ section rewritten after row C3.
      - ``make check-floorplan``, which holds each quarter of the array band
        to 60% fill, and the layout picture. The ``base`` placement fills the
        quarters to 45.2% to 56.8%, and the final database of
-       ``release_eco2`` to 47.1% to 62.1%, a miss listed in
-       ``signoff/pending``.
+       ``release_eco2`` to 47.1% to 62.1%, a miss. ``release5_eco`` is
+       within the goal at 54.0% to 59.1% (row C1).
    * - R12
      - The locked ceiling of 106,000 cells lets a netlist three times the
        planned size pass the size check.
@@ -164,7 +165,10 @@ section rewritten after row C3.
        to 64.4% and 63.5%. Placement at the lowest feasible density with
        the channels held to 92% of it brought ``release3_eco`` to 56.6% to
        57.3% in the channels and 60.2% in band quarter 1, which still
-       misses (run record ``fill_release3.rst``).
+       missed (run record ``fill_release3.rst``). Holding band quarter 1 to
+       95% of the density as well brought ``release5_eco`` to 55.7% to 58.9%
+       in the channels and 54.0% to 59.1% in the band quarters, within the
+       goal (run record ``signoff_release5.rst``).
    * - C2
      - The tree was built from LVT cells and moved to SLVT after routing, so
        balancing and hold repair saw other delays than sign-off, and the
@@ -234,6 +238,17 @@ section rewritten after row C3.
      - ``make views`` on ``release2_eco``: the slow model's latest clock
        arc fell from 220.8 to 207.0 ps. ``make negative`` shows both checks
        failing. Run ``release3``.
+   * - C8
+     - The ECO of ``release5`` stopped twice on DRT-1231, and after its
+       retries the router's report kept 219 violations on 98 nets. Each
+       retry began with 125 more violations than the one before, so a
+       stopped attempt leaves its wires behind.
+     - medium
+     - None yet. The sign-off's rule check over the whole die and LVS
+       confirm none of the 219. The retry should start each attempt from
+       the same state.
+     - Run ``release5`` (run record ``signoff_release5.rst``, section ECO
+       round).
    * - F1
      - The ``clk`` pin faces the west macro of group 0, which sits flush with
        the south and west core edges, and the section said neither where the

@@ -386,9 +386,12 @@ each (run record ``clock_release2.rst``), so the tree stage adds six to
 eight points to a channel's fill against four to five in the band. Global
 placement therefore runs at the lowest density that the cells allow, and a
 partial blockage over each channel holds it to 92% of that density until
-the cells have their places. In run ``release3_eco`` the routed channels
-are 56.6% to 57.3% full, within the 60% that the floorplan check allows
-(run record ``fill_release3.rst``).
+the cells have their places. Band quarter 1, the second from the west,
+holds the operand registers, whose port hold repair adds about 1,000
+buffers at the tree stage, and a blockage holds it to 95% in the same way.
+In run ``release5_eco`` the routed channels are 55.7% to 58.9% full and
+the band quarters 54.0% to 59.1%, within the 60% that the floorplan check
+allows (run record ``signoff_release5.rst``).
 
 North of the banks lies the array band, which the placer fills by timing.
 The four columns gather in the middle of the band, under the operand

@@ -52,6 +52,13 @@ release3    a655b51   clock tree          +0.4       0            +8.8    n/a   
 release3    a655b51   global route        -1.9       -6.0         +9.8    none       n/a    8,666.5      ``signoff_release3.rst``
 release3    a655b51   GDS, one ECO,       +3.3       0            +2.9    none       0      8,666.5      ``signoff_release3.rst``
                       sign-off
+release4    047d27d   global route,       not run    not run      n/a     n/a        n/a    8,666.5      ``signoff_release5.rst``
+                      stopped
+release5    4e11c64   placement           -1.2       -3.0         n/a     n/a        n/a    8,666.5      ``signoff_release5.rst``
+release5    4e11c64   clock tree          -11.2      -50.0        +8.9    n/a        n/a    8,666.5      ``signoff_release5.rst``
+release5    4e11c64   global route        -7.2       -31.5        +10.0   none       n/a    8,666.5      ``signoff_release5.rst``
+release5    4e11c64   GDS, one ECO,       +1.0       0            +8.7    none       0      8,666.5      ``signoff_release5.rst``
+                      sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
