@@ -256,8 +256,13 @@ fill-report:
 
 # Repair what slew and timing the routed database still misses, in a variant
 # of its own. The synthesized netlist and the scan chains come along, since
-# sign-off and the scan flush read them from the variant.
+# sign-off and the scan flush read them from the variant. Each round runs in
+# a session of its own from the last round's database and extracted
+# parasitics. A round whose input meets the slack goals passes it on
+# unchanged. The last round's database goes to the flow's final report and
+# GDS steps.
 ECO_INPUTS = 1_2_yosys.v 1_synth.odb 1_synth.sdc scan_chains.txt
+ECO_ROUNDS = 2
 
 eco:
 	mkdir -p $(WORK)/results/asap7/mxu/$(ECO_VARIANT)
@@ -267,10 +272,16 @@ eco:
 
 .PHONY: eco-run
 eco-run:
-	$(ORFS) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-		RUN_LOG_NAME_STEM=eco \
-		ROUTED_ODB=$(ROUTED_ODB)
+	input=$(ROUTED_ODB); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		$(ORFS) run \
+			RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+			RUN_LOG_NAME_STEM=eco_round$$round \
+			ROUTED_ODB=$$input ECO_ROUND=$$round || exit 1; \
+		input=$(abspath $(RESULTS))/eco_round$$round.odb; \
+	done
+	cp $(RESULTS)/eco_round$(ECO_ROUNDS).odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/eco_round$(ECO_ROUNDS).sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 

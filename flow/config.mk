@@ -137,10 +137,16 @@ export SETUP_SLACK_MARGIN     = 0
 export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route_report.tcl
 
 # ECO
-# Rerouting the ECO's changes cost release3_eco 24 ps of setup at the slow
-# corner against the repair's estimate, so the ECO repairs setup to a margin
-# of its own. Its hold margin stays at the tree stage's 10 ps. In
-# release3_eco 1,440 endpoints, most of them scan inputs in the bank
-# channels, held between 10 and 15 ps at the fast corner, and a wider
-# margin would fill the channels past the plan's 60%.
+# The ECO repairs on placement estimates of the nets it changes, which came
+# out 24 ps optimistic for setup at the slow corner on release3_eco and
+# release5_eco, and 1.3 ps for hold at the fast corner on release5_eco. It
+# therefore repairs to margins of its own, and a second round repairs on the
+# extracted parasitics when the rerouted slack misses a goal. The goals keep
+# the slack of the first signed-off run, release_eco2. A wider hold margin
+# fills the bank channels, where most endpoints near it are scan inputs.
+# Between 10 and 11 ps release5_eco had 141 endpoints at the fast corner,
+# between 10 and 15 ps release3_eco had 1,440.
 export MXU_ECO_SETUP_MARGIN = 25
+export MXU_ECO_HOLD_MARGIN  = 11
+export MXU_ECO_SETUP_GOAL   = 16
+export MXU_ECO_HOLD_GOAL    = 10

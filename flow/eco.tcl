@@ -1,8 +1,8 @@
-# Slew and timing ECO on the routed database
+# Slew and timing ECO round on the routed database
 #
 # Run through the flow's environment (make eco) with ROUTED_ODB naming the
-# database. Writes 6_1_fill.odb and .sdc of its own variant for the flow's
-# final report and GDS steps.
+# database and ECO_ROUND the round. The database's .sdc and .spef lie beside
+# it. Writes eco_roundN.odb, .sdc and .spef of its own variant.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -19,6 +19,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Free the delay cells for hold repair, as at the clock tree
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set block [ord::get_db_block]
+set round $::env(ECO_ROUND)
+set output $::env(RESULTS_DIR)/eco_round$round
 set start_time [clock seconds]
 
 proc report_slack { label } {
@@ -69,8 +71,10 @@ proc cell_state { inst } {
 
 # Run detailed routing, clearing the nets of pins it finds no access to
 # On a routed block the router can stop with DRT-1231 on a pin whose net was
-# never touched. Routing that net afresh lets it through.
-proc route_detail { } {
+# never touched. Routing that net afresh lets it through. A stopped attempt
+# leaves its partial wires in the database, so every retry first clears the
+# touched nets again and starts from the same state.
+proc route_detail { nets } {
   global block
   set command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter 64 -verbose 1]
@@ -82,24 +86,59 @@ proc route_detail { } {
       error $message
     }
     set iterm [$block findITerm $pin]
-    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       error $message
     }
     set net [$iterm getNet]
-    puts "ECO: no access to $pin, routing [$net getName] afresh"
-    odb::dbWire_destroy [$net getWire]
+    puts "ECO: no access to $pin, routing [$net getName] and the touched nets afresh"
+    dict set nets [$net getName] $net
+    clear_wires $nets
   }
   error "ECO: detailed routing stopped on DRT-1231 four times"
 }
 
-# Read the final report's parasitics
+# Destroy the wires of the given nets
+proc clear_wires { nets } {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Give the worst setup slack at the slow corner or hold slack at either
+proc worst_slack { side } {
+  if { $side eq "max" } {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  }
+  set slow [sta::worst_slack_scene [sta::find_scene slow] min]
+  set fast [sta::worst_slack_scene [sta::find_scene fast] min]
+  return [sta::time_sta_ui [expr { min($slow, $fast) }]]
+}
+
+# Read the extracted parasitics of the input
 # Extracting here would drop the router's patches from the database.
 set spef [file rootname $odb_file].spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_slack "routed"
-report_slew "routed"
+report_slack "round $round, input"
+report_slew "round $round, input"
+
+# Pass a database that meets the goals on unchanged
+# Each round estimates the nets it changes from placement. On release5_eco
+# the rerouted nets of its slew-repair buffers were up to four times as
+# resistive as estimated, and the worst path lost 39 ps against the
+# estimate. A later round repairs such paths on their extracted parasitics.
+if { $round > 1 && [worst_slack max] >= $::env(MXU_ECO_SETUP_GOAL)
+     && [worst_slack min] >= $::env(MXU_ECO_HOLD_GOAL) } {
+  puts "ECO: round $round, the input meets the goals and passes on unchanged"
+  write_db $output.odb
+  file copy -force $sdc_file $output.sdc
+  file copy -force $spef $output.spef
+  exit
+}
 
 # Note each cell's state
 set before [dict create]
@@ -118,12 +157,12 @@ global_route -start_incremental
 # parasitics.
 est::set_parasitics_src placement
 repair_design -slew_margin 30 -verbose
-report_slew "after slew repair"
+report_slew "round $round, after slew repair"
 
 # Repair setup and hold
 repair_timing -setup -hold -verbose \
-  -setup_margin $::env(MXU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
-report_slack "repaired"
+  -setup_margin $::env(MXU_ECO_SETUP_MARGIN) -hold_margin $::env(MXU_ECO_HOLD_MARGIN)
+report_slack "round $round, repaired"
 
 # Legalize new and resized cells only
 # Every other cell is locked, so that the router keeps its wires.
@@ -174,28 +213,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: $changed cells new or changed, [dict size $touched] nets touched"
+puts "ECO: round $round, $changed cells new or changed, [dict size $touched] nets touched"
 
 # Reroute the touched nets
 # Their old wires would stand in the way of the moved pins.
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+clear_wires $touched
 global_route -end_incremental
-route_detail
+route_detail $touched
 
 # Repair antennas before fill
 # Rerouted long nets can break the antenna rules again.
-set round 0
-while { [check_antennas] > 0 && $round < 3 } {
-  incr round
+set repairs 0
+while { [check_antennas] > 0 && $repairs < 3 } {
+  incr repairs
   if { ![repair_antennas] } {
     break
   }
-  route_detail
+  route_detail $touched
 }
 
 # Fill the rows again
@@ -203,19 +237,18 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Write the database for the final steps
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $sdc_file $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+# Write the round's database
+write_db $output.odb
+file copy -force $sdc_file $output.sdc
+puts "ECO: wrote $output.odb"
 
 # Report on fresh parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco.spef
-write_spef $spef
+write_spef $output.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $output.spef
 }
-report_slack "rerouted"
-report_slew "rerouted"
+report_slack "round $round, rerouted"
+report_slew "round $round, rerouted"
 puts "ECO: done in [expr { ([clock seconds] - $start_time) / 60 }] minutes"
