@@ -126,13 +126,21 @@ foreach corner {slow fast} {
 report_slack "round $round, input"
 report_slew "round $round, input"
 
+# Give how far the slack falls short of the goals, zero when both are met
+proc shortfall { } {
+  set setup [expr { [worst_slack max] - $::env(MXU_ECO_SETUP_GOAL) }]
+  set hold [expr { [worst_slack min] - $::env(MXU_ECO_HOLD_GOAL) }]
+  return [expr { -min($setup, $hold, 0.0) }]
+}
+
 # Pass a database that meets the goals on unchanged
 # Each round estimates the nets it changes from placement. On release5_eco
 # the rerouted nets of its slew-repair buffers were up to four times as
 # resistive as estimated, and the worst path lost 39 ps against the
 # estimate. A later round repairs such paths on their extracted parasitics.
-if { $round > 1 && [worst_slack max] >= $::env(MXU_ECO_SETUP_GOAL)
-     && [worst_slack min] >= $::env(MXU_ECO_HOLD_GOAL) } {
+set input_slews [sta::max_slew_violation_count]
+set input_shortfall [shortfall]
+if { $round > 1 && $input_slews == 0 && $input_shortfall == 0.0 } {
   puts "ECO: round $round, the input meets the goals and passes on unchanged"
   write_db $output.odb
   file copy -force $sdc_file $output.sdc
@@ -152,11 +160,13 @@ global_route -start_incremental
 
 # Repair slew with margin
 # The repair estimates the nets it changes from placement, and routed wires
-# here come out slower than that, so it aims 30% below each limit. The
-# worst pins of final09 were 15% over. Untouched nets keep their extracted
-# parasitics.
+# here come out slower than that, so it aims 10% below each limit. A later
+# round repairs what rerouting still leaves over. The margin also makes the
+# repair buffer every net within it, and at 30% it split a select net of
+# release5 at 235 ps that had 22 ps of setup slack, which lost 26 ps on
+# the worst path. Untouched nets keep their extracted parasitics.
 est::set_parasitics_src placement
-repair_design -slew_margin 30 -verbose
+repair_design -slew_margin 10 -verbose
 report_slew "round $round, after slew repair"
 
 # Repair setup and hold
@@ -251,4 +261,19 @@ foreach corner {slow fast} {
 }
 report_slack "round $round, rerouted"
 report_slew "round $round, rerouted"
+
+# Keep the input where this round left more misses
+# A later round changes few cells, but the nets that it changes are again
+# estimated from placement. On release5_rounds it made the worst path
+# 2.1 ps slower, so its result stands only if it is no worse than its input.
+set slews [sta::max_slew_violation_count]
+set result_shortfall [shortfall]
+if { $round > 1 && ($slews > $input_slews
+     || ($slews == $input_slews && $result_shortfall > $input_shortfall)) } {
+  puts [format "ECO: round %d falls %.1f ps short of the goals against %.1f ps before,\
+    keeping its input" $round $result_shortfall $input_shortfall]
+  file copy -force $odb_file $output.odb
+  file copy -force $sdc_file $output.sdc
+  file copy -force $spef $output.spef
+}
 puts "ECO: done in [expr { ([clock seconds] - $start_time) / 60 }] minutes"
