@@ -175,7 +175,8 @@ section rewritten after row C3.
        rerouted tree needed a second ECO round for hold at the fast corner.
      - medium
      - The trunk, the trees and the clock gates are built from SLVT cells,
-       and ``make signoff`` runs one ECO round, which swaps nothing.
+       and the ECO swaps none of them. The ECO's rounds of row C9 repair
+       timing, not the tree.
      - Clock report at the tree stage of run ``release2`` (320.7 ps) and on
        ``release2_eco`` (308.9 ps, skew 77.3 ps), whose ``make signoff`` ran
        one ECO round (run record ``signoff_release2.rst``).
@@ -244,11 +245,32 @@ section rewritten after row C3.
        retry began with 125 more violations than the one before, so a
        stopped attempt leaves its wires behind.
      - medium
-     - None yet. The sign-off's rule check over the whole die and LVS
-       confirm none of the 219. The retry should start each attempt from
-       the same state.
-     - Run ``release5`` (run record ``signoff_release5.rst``, section ECO
-       round).
+     - Each retry clears the wires of every net that the ECO touched,
+       together with the net of the blocked pin. The router also rips up
+       untouched neighbours, so the retry still starts with more
+       violations than the first attempt, and the second ECO round's route
+       works off what the first left.
+     - ECO of run ``release6`` (run record ``signoff_release6.rst``): one
+       stop on DRT-1231 in round 1, 40 violations after its retry, none
+       after round 2.
+   * - C9
+     - The ECO of ``release3`` and ``release5`` repaired setup at the slow
+       corner to a 25 ps estimate and lost about 24 ps of it in the reroute.
+       On ``release5_eco`` the worst path ran through a slew-repair buffer
+       whose rerouted net was about four times as resistive as its
+       placement estimate, and the ECO saw +40.1 ps where the extraction
+       gave +1.0 ps. The 30% slew margin had made the repair split that
+       net, which met its limit.
+     - medium
+     - The slew repair aims 10% below each limit, and the ECO runs two
+       rounds, each from the last round's database and extracted
+       parasitics. A later round keeps its input if it leaves more misses.
+       The hold margin is 11 ps. A resize on a net of many pins still
+       reroutes the whole net, which round 1 of ``release6`` lost 21.9 ps
+       on, so the second round is what closes the margin.
+     - Runs ``release5_rounds`` and ``release6`` (run records
+       ``eco_rounds.rst`` and ``signoff_release6.rst``): setup at SS
+       +16.6 ps and hold at FF +11.0 ps at sign-off.
    * - F1
      - The ``clk`` pin faces the west macro of group 0, which sits flush with
        the south and west core edges, and the section said neither where the

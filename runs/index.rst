@@ -59,11 +59,17 @@ release5    4e11c64   clock tree          -11.2      -50.0        +8.9    n/a   
 release5    4e11c64   global route        -7.2       -31.5        +10.0   none       n/a    8,666.5      ``signoff_release5.rst``
 release5    4e11c64   GDS, one ECO,       +1.0       0            +8.7    none       0      8,666.5      ``signoff_release5.rst``
                       sign-off
+release5\_  2d40cb1   ECO rounds on       -4.9       -5.5         +10.3   none       n/a    8,666.5      ``eco_rounds.rst``
+rounds                ``release5``
+release6    6de4252   GDS, two ECO        +16.6      0            +11.0   none       0      8,666.5      ``signoff_release6.rst``
+                      rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
 that commit, and one followed by - ran before a later change of that
-commit, as its record says. Hold is the worst hold slack over the slow and
+commit, as its record says. Run ``release6`` was built by commit
+``2d40cb1`` up to the final report and finished by ``6de4252``, which
+changes the ECO alone. Hold is the worst hold slack over the slow and
 fast corners. The DRC count of final07 is the sign-off deck's over its
 sampled windows, with the rules that stock blocks break left out. The run06
 slack is after resizing, before
