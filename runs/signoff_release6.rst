@@ -191,3 +191,19 @@ Hand-off views                     pass: nine views written and checked, loaded 
 The views load as those of ``release5_eco`` did: the LEF has 816 pins, both
 models give an area of 14,724.2 um2, and clock to ``res_valid`` is 246.6 ps
 at SS and 150.0 ps at FF.
+
+Release bars
+------------
+
+``signoff run signoff/mxu.toml -D variant=release6_eco --release -j 8`` ran
+on the same build once the sign-off had written ``runs/signoff.csv``, and
+took 1,545 s::
+
+    PASS  mutants      2 of 2 items passed, 1245 s
+    PASS  drc          3 of 3 items passed, 1290 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mxu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars pass, and ``record`` finds the figures of
+``runs/signoff.csv`` again. No release is declared on this run, since it
+is not one uninterrupted ``make signoff`` of its commit.
