@@ -63,6 +63,8 @@ release5\_  2d40cb1   ECO rounds on       -4.9       -5.5         +10.3   none  
 rounds                ``release5``
 release6    6de4252   GDS, two ECO        +16.6      0            +11.0   none       0      8,666.5      ``signoff_release6.rst``
                       rounds, sign-off
+release7    52cdb93   GDS, two ECO        +16.6      0            +11.0   none       0      8,666.5      ``signoff_release7.rst``
+                      rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
