@@ -3,7 +3,21 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 COLUMNS ?= 4
+
+# Speed grade: 983 (983.04 MHz, the default) or 1106 (1,105.92 MHz). Each has
+# its own sign-off configuration, default variant and views.
+GRADE ?= 983
+ifeq ($(GRADE),983)
 FLOW_VARIANT ?= base
+SIGNOFF_CONFIG = signoff/mxu.toml
+VIEW_DIR ?= build/views
+else ifeq ($(GRADE),1106)
+FLOW_VARIANT ?= base_1106
+SIGNOFF_CONFIG = signoff/mxu_1106.toml
+VIEW_DIR ?= build/views_1106
+else
+$(error GRADE is 983 or 1106, not $(GRADE))
+endif
 # Flow settings
 FLOW_CONFIG ?= config.mk
 WORK ?= build/flow
@@ -29,6 +43,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	COLUMNS=$(COLUMNS) \
+	MXU_GRADE=$(GRADE) \
 	MXU_RTL=$(abspath $(RTL)) \
 	YOSYS_EXE=$(TOOLS)/yosys \
 	DONT_USE_CELLS='$(DONT_USE)'
@@ -44,6 +59,7 @@ TRIALS = 3 4 5
 
 vectors:
 	python3 model/make_cases.py
+	python3 scripts/grade_design.py
 
 $(TOOLS)/yosys: scripts/abc_relay.py
 	mkdir -p $(TOOLS)/bin $(TOOLS)/share
@@ -88,10 +104,10 @@ $(addprefix trial-,$(TRIALS)): trial-%: $(TOOLS)/yosys
 	$(MAKE) synth COLUMNS=$* FLOW_VARIANT=trial$* > $(WORK)/trial$*.log 2>&1
 
 bench:
-	signoff run signoff/mxu.toml --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 early:
-	signoff run signoff/mxu.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
 xprop:
 	COLUMNS=$(COLUMNS) scripts/xprop.sh $(wildcard $(RESULTS)/1_2_yosys.v)
@@ -114,15 +130,16 @@ negative:
 $(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
 	scripts/negative_checks.sh $(FLOW_VARIANT) $*
 
-# Continuous integration: generated cases up to date, model checks, the
-# formal proof behind the surviving rotation mutant, bench, mutants and
-# coverage, the flow through placement with its early sign-off,
-# the floorplan and scan checks, the four-state reset run, and the own checks
-# on spoiled inputs. A step waits only for the steps whose files it reads, so
+# Continuous integration: generated cases and grade description up to date,
+# model checks, the formal proof behind the surviving rotation mutant, bench,
+# mutants and coverage, the flow of each grade through placement with its
+# early sign-off, the pins of the two grades, the floorplan and scan checks,
+# the four-state reset run, and the own checks on spoiled inputs. A step waits only for the steps whose files it reads, so
 # a failed step stops those alone. Each step writes a log of its own under
 # build/ci, which is printed when the step ends.
 CI_LOGS = build/ci
-CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal function gating synth xprop place early floorplan scan negative)
+CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal function gating synth xprop place early \
+	synth-1106 place-1106 early-1106 pins floorplan scan negative)
 
 .PHONY: ci-summary $(CI_STEPS)
 
@@ -137,26 +154,34 @@ ci:
 	$(MAKE) --no-print-directory -s ci-summary; \
 	exit $$status
 
-# Thread counts are pinned so that at most 15 threads are busy at once. The
-# flow's 8 run beside the model checks' 1, the formal proof's 1, the function
-# sign-off's 5 and the reset run's 1. The gating bench's spoiled copies take
-# the function sign-off's 2 of its 5 threads once it ends. Once the block is placed, the early sign-off's 4, the
-# floorplan check's 1, the scan flush's 2 and at most 8 of the checks on
-# spoiled inputs share the machine.
-# The early sign-off audits its two modes side by side only from 4 threads on.
+# Thread counts are pinned so that at most 15 threads are busy at once, apart
+# from the few minutes in which the model checks, the formal proof and the
+# reset run overlap the rest. The two grades' flows take 5 each, beside the
+# function sign-off's 5. The gating bench's spoiled copies take 2 of those 5
+# once the function sign-off ends. Once the blocks are placed, the early
+# sign-offs' 4 and 2, the pin check's 1, the floorplan check's 1, the scan
+# flush's 2 and the checks on spoiled inputs share the machine. The early
+# sign-off audits its two modes side by side only from 4 threads on.
 # The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc runs twice when make has
 # a job slot to spare, so every make that a step starts runs with -j1. The
 # reset run names its netlist, since make xprop leaves out a missing one.
-ci-vectors: CI_COMMAND = python3 model/make_cases.py
-ci-vectors-diff: CI_COMMAND = git diff --exit-code -- tests/cases
+ci-vectors: CI_COMMAND = python3 model/make_cases.py && python3 scripts/grade_design.py
+ci-vectors-diff: CI_COMMAND = git diff --exit-code -- tests/cases design_1106.json
 ci-model: CI_COMMAND = python3 model/test_model.py
 ci-formal: CI_COMMAND = $(MAKE) -j1 formal
 ci-function: CI_COMMAND = signoff run signoff/mxu.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci-function
 ci-gating: CI_COMMAND = scripts/gating_negative.sh
-ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=8
+ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=5
 ci-xprop: CI_COMMAND = COLUMNS=$(COLUMNS) scripts/xprop.sh $(RESULTS)/1_2_yosys.v
-ci-place: CI_COMMAND = $(MAKE) -j1 place NUM_CORES=8
+ci-place: CI_COMMAND = $(MAKE) -j1 place NUM_CORES=5
 ci-early: CI_COMMAND = signoff run signoff/mxu.toml --early $(PLACED) -j 4 --out build/signoff/ci-early
+ci-synth-1106: CI_COMMAND = $(MAKE) -j1 synth GRADE=1106 FLOW_VARIANT=base_1106 NUM_CORES=5
+ci-place-1106: CI_COMMAND = $(MAKE) -j1 place GRADE=1106 FLOW_VARIANT=base_1106 NUM_CORES=5
+ci-early-1106: CI_COMMAND = signoff run signoff/mxu_1106.toml --early $(WORK)/results/asap7/mxu/base_1106/3_place.odb \
+	-j 2 --out build/signoff/ci-early-1106
+ci-pins: CI_COMMAND = $(MAKE) -j1 check-pins NUM_CORES=1 \
+	PINS_ODB_983=$(PLACED) PINS_ODB_1106=$(WORK)/results/asap7/mxu/base_1106/3_place.odb && \
+	scripts/check_pins_negative.sh $(PINS_WORK)/mxu_983.lef
 ci-floorplan: CI_COMMAND = $(MAKE) -j1 check-floorplan NUM_CORES=1
 ci-scan: CI_COMMAND = $(MAKE) -j1 scan
 ci-negative: CI_COMMAND = $(MAKE) -j1 negative NUM_CORES=1
@@ -166,6 +191,9 @@ ci-vectors-diff ci-function: ci-vectors
 ci-gating: ci-function
 ci-xprop ci-place: ci-synth
 ci-early ci-floorplan ci-scan ci-negative: ci-place
+ci-place-1106: ci-synth-1106
+ci-early-1106: ci-place-1106
+ci-pins: ci-place ci-place-1106
 
 # Run one step with its output in its log. A line each minute gives the
 # step's time and the last line of its log. The lock keeps these lines and the
@@ -265,6 +293,19 @@ vt-report:
 		RUN_LOG_NAME_STEM=vt_report \
 		VT_ODB=$(abspath $(VT_ODB))
 
+# Setup slack at the slow corner of every endpoint by path class
+CLASSES_ODB ?= $(RESULTS)/4_cts.odb
+CLASSES_OUT ?= $(REPORTS)/speed_classes.txt
+
+.PHONY: speed-classes
+speed-classes:
+	mkdir -p $(dir $(CLASSES_OUT))
+	$(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/speed_classes.tcl \
+		RUN_LOG_NAME_STEM=speed_classes \
+		CLASSES_ODB=$(abspath $(CLASSES_ODB)) \
+		CLASSES_OUT=$(abspath $(CLASSES_OUT))
+
 # Fill of each channel and band quarter by cell class, and the hold buffers' loads
 FILL_ODB ?= $(RESULTS)/4_cts.odb
 
@@ -309,8 +350,6 @@ eco-run:
 # scan shift constraints, then the check of every view and a load test as an
 # integrator would run it. Views of an earlier run are removed first, so that
 # none of them can pass the check in place of a missing one.
-VIEW_DIR ?= build/views
-
 .PHONY: views signoff
 views:
 	mkdir -p $(VIEW_DIR)
@@ -344,7 +383,27 @@ signoff:
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
-	scripts/signoff_all.sh $(FLOW_VARIANT)_eco $(NUM_CORES)
+	scripts/signoff_all.sh $(FLOW_VARIANT)_eco $(NUM_CORES) $(GRADE)
+
+# Compare the pins of the two grades, name for name and shape for shape. By
+# default the hand-off views are compared. PINS_ODB_983 and PINS_ODB_1106
+# compare two databases instead, whose abstracts are written first.
+PINS_LEF_983 ?= build/views/mxu.lef
+PINS_LEF_1106 ?= build/views_1106/mxu.lef
+PINS_WORK = build/pins
+
+.PHONY: check-pins
+check-pins:
+	@mkdir -p $(PINS_WORK)
+	@if [ -n "$(PINS_ODB_983)" ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/pin_abstract.tcl RUN_LOG_NAME_STEM=pin_abstract_983 \
+			PIN_ODB=$(abspath $(PINS_ODB_983)) PIN_LEF=$(abspath $(PINS_WORK))/mxu_983.lef && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/pin_abstract.tcl RUN_LOG_NAME_STEM=pin_abstract_1106 \
+			PIN_ODB=$(abspath $(PINS_ODB_1106)) PIN_LEF=$(abspath $(PINS_WORK))/mxu_1106.lef && \
+		python3 scripts/check_pins.py $(PINS_WORK)/mxu_983.lef $(PINS_WORK)/mxu_1106.lef; \
+	else \
+		python3 scripts/check_pins.py $(PINS_LEF_983) $(PINS_LEF_1106); \
+	fi
 
 # Prove that no accepted ROT copies coefficients scaled from differing pair
 # stages, and show that the proof fails with rule I5 shortened

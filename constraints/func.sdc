@@ -1,64 +1,10 @@
-# Datteln-MXU functional mode (times in ps, loads in fF)
+# Datteln-MXU functional mode at 983.04 MHz (times in ps)
 
-# Clock
-create_clock -name clk -period 1017.25 [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+# Period and port budgets
+set period 1017.25
+set operation_budget 510
+set data_budget 460
+set register_budget 400
 
-# On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# The SRAM macro has a typical view only, so it carries 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-
-# Mode
-# Functional operation holds scan_en low, which selects D on every scan flop
-# and leaves the clock gates to their enables.
-set_case_analysis 0 [get_ports scan_en]
-
-# Drivers and loads
-# The hand-off views are written without drivers, because a timing model
-# would add the clock port's driver to every arc.
-if { ![info exists ::mxu_views] } {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
-set_load 4 [all_outputs]
-
-# Budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-
-# Operation port
-set operation [get_ports {op_valid op_data[*]}]
-set_input_delay {*}$outside -max 510 $operation
-set_input_delay {*}$outside -min 0 $operation
-
-# Operand ports
-set operands [get_ports {opa_data[*] opb_data[*]}]
-set_input_delay {*}$outside -max 460 $operands
-set_input_delay {*}$outside -min 0 $operands
-
-# Result port
-set result [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$outside -max 460 $result
-set_output_delay {*}$outside -min 0 $result
-
-# Register port and reset
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] rst_n}]
-set_input_delay {*}$outside -max 400 $register_inputs
-set_input_delay {*}$outside -min 0 $register_inputs
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$outside -max 400 $register_outputs
-set_output_delay {*}$outside -min 0 $register_outputs
-
-# Scan ports
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 460 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 460 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+# Clock, derates, mode, loads and budgets
+source [file join [file dirname [info script]] func_common.sdc]

@@ -151,17 +151,76 @@ Column                      11 for a ``GRAM`` or ``ROT``
 Every gate must also give edges in reset and in scan shift. The sequences
 cover a Gram-only stretch, pivots, rotations, single and back-to-back
 reads, register traffic, a wait of 400 cycles, resets of one and three
-cycles and dropped operations. ``scripts/gating_negative.sh`` builds the
-bench against copies of ``rtl/`` with the operand, rotation and result
-enables each stuck on, and requires ``BENCH FAIL`` for each and
-``BENCH PASS`` for an unchanged copy. CI runs it.
+cycles, dropped operations and the three cases below. The bench prints a
+line for each sequence as it finishes, with the edges of every gate, and
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-The bench has these gaps. The bank enable's ``event_read_conflict`` term is
-never the only one that opens a bank, so removing it goes unseen. The
-rotation gate is held only to 1 to 10 edges for each ``PIVOT``, and too few
-edges would show only in the coefficients, which the first bench checks.
-The first edge after power-up is not judged, scan shift is checked only
-while the block is idle, and no operation is dropped by an issue rule.
+Read against accumulate
+  A ``GRAM`` on column 0 accumulates into bank 0, and a ``READ`` of bank 0
+  samples the bank's read port at the edge of the column's last product.
+  The bench requires the usual edges of both operations and then reads
+  ``STATUS`` with ``read_conflict`` set, which shows that the bank's
+  ``event_read_conflict`` was high.
+
+Power-up and reset
+  The bench holds ``rst_n`` low for the first 8 cycles. The internal reset
+  is high for edges 1 to 8, and every gate except the operand gate must
+  pass each of them, so edge 1 reaches every register that has a reset.
+  Edge 0 is free, because the internal reset and the valid bits hold their
+  power-up values before it. Later the bench resets the block for two
+  cycles while a Gram segment, ``READ`` operations and a ``PIVOT`` are in
+  flight. Every gate but the operand gate must pass the reset edges and
+  stand still after the last one, so a valid bit that keeps its value
+  through the reset shows as an idle gate that is clocked. A ``GRAM`` and a
+  ``READ`` presented in the first two cycles with ``rst_n`` high then need
+  their usual edges.
+
+Scan shift while busy
+  ``scan_en`` is high for 10 cycles in the middle of a Gram segment with a
+  ``READ`` in each free cycle, followed by a ``PIVOT``. Every gate, the
+  operand gate included, must pass every edge of those cycles, and the
+  operations need their usual edges before and after.
+
+``scripts/gating_negative.sh`` builds the bench against copies of ``rtl/``,
+each with one change, and requires the result below. Where the table names
+a line of the bench, the run must print it. The sign-off runs the bench from
+a start of zeros. The script also runs the unchanged copy from all ones and
+from random values, where edge 0 may pass on any gate but the operand gate.
+CI runs the script, which takes about 3 minutes with two build threads.
+
+=================================  ===========================================  ==========================================
+Copy                               Change                                       Result
+=================================  ===========================================  ==========================================
+``unchanged``                      None                                         ``BENCH PASS`` from zeros, all ones and
+                                                                                random values
+``operand_gate_on``                Operand enable stuck on                      ``BENCH FAIL``
+``rotation_gate_on``               Rotation enable stuck on                     ``BENCH FAIL``
+``result_gate_on``                 Result enable stuck on                       ``BENCH FAIL``
+``bank_conflict_term_removed``     ``event_read_conflict`` left out of the      ``BENCH PASS``
+                                   bank enable
+``read_conflict_lost``             ``event_read_conflict`` never set            ``BENCH FAIL`` at the ``STATUS`` read
+``bank_reset_term_removed``        Reset left out of the bank enable            ``BENCH FAIL``, bank 0 not clocked at
+                                                                                cycle 1, from zeros and from all ones
+``rotation_valid_reset_lost``      The rotation unit's valid bits shift on      ``BENCH FAIL``, rotation gate clocked
+                                   in reset                                     after the reset in mid-operation
+``scan_enable_tied_low``           ``SE`` of the wrapper's gate cell tied to 0  ``BENCH FAIL`` in scan shift while busy
+=================================  ===========================================  ==========================================
+
+No sequence at the ports lets ``event_read_conflict`` open a bank alone.
+The bank sets it at the edge that loads ``lookup_valid`` from
+``crossbar_valid``, and reset clears both, so ``lookup_valid`` is high
+whenever ``event_read_conflict`` is. The copy without the term therefore
+gives the edges of the RTL, and the script requires it to pass, so that an
+RTL change that makes the term matter shows as a miss. Only a power-up
+state or a scan load can set the flag without ``lookup_valid``, and the
+bench can set neither, because it does not reach inside ``dut``.
+
+The bench has these gaps. The rotation gate is held only to 1 to 10 edges
+for each ``PIVOT``, and too few edges would show only in the coefficients,
+which the first bench checks. No operation is dropped by an issue rule. In
+the RTL a gate with ``SE`` high passes every edge whatever its enable, so
+the copy with ``SE`` tied to 0 fails the idle scan shift as well as the busy
+one, and the script requires the line of the busy one.
 
 Surviving mutant
 ~~~~~~~~~~~~~~~~

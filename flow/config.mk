@@ -19,9 +19,18 @@ COLUMNS ?= 4
 export COLUMNS
 export VERILOG_TOP_PARAMS = COLUMNS $(COLUMNS)
 
+# Speed grade
+# MXU_GRADE is 983 for the 983.04 MHz grade and 1106 for the 1,105.92 MHz
+# grade. Both are built from one RTL and differ in their constraints and in
+# the settings that name the grade below.
+MXU_GRADE ?= 983
+export MXU_GRADE
+MXU_FAST := $(filter 1106,$(MXU_GRADE))
+
 # Constraints
-export SDC_FILE     = $(MXU_FLOW)/mxu.sdc
-export MXU_FUNC_SDC = $(MXU_ROOT)/constraints/func.sdc
+export SDC_FILE      = $(MXU_FLOW)/mxu.sdc
+export MXU_FUNC_SDC  = $(MXU_ROOT)/constraints/$(if $(MXU_FAST),func_1106.sdc,func.sdc)
+export MXU_SHIFT_SDC = $(MXU_ROOT)/constraints/$(if $(MXU_FAST),shift_1106.sdc,shift.sdc)
 
 # SRAM macro
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -1,35 +1,23 @@
-# Pin regions by edge
+# Pin positions
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr { double([$die dx]) / $dbu }]
-set height [expr { double([$die dy]) / $dbu }]
+# Both speed grades put every signal pin where release 1.1 put it, so that
+# the grades share one footprint. The table came from release 1.1's pin
+# placement, which held the operation, operand and result pins to the north
+# edge on M5 and the register, reset, scan and clock pins to the west edge
+# on M4 (scripts/freeze_pins.sh).
+source $::env(MXU_FLOW)/pin_positions.tcl
 
-proc span { from to } {
-  return [format "%.3f-%.3f" $from $to]
-}
-
-# Find the top of the bank stacks
-set stack_top 0.0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set stack_top [expr { max($stack_top, double([[$inst getBBox] yMax]) / $dbu) }]
+# Check that the table placed every signal pin
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$bterm getFirstPinPlacementStatus] ni {PLACED FIXED FIRM LOCKED COVER} } {
+    lappend unplaced [$bterm getName]
   }
 }
-
-# North edge, M5: operation at the west end, operands in the middle, result east
-set_io_pin_constraint -region top:[span [expr { 0.02 * $width }] [expr { 0.10 * $width }]] \
-  -pin_names [get_ports {op_valid op_data[*]}]
-set_io_pin_constraint -region top:[span [expr { 0.12 * $width }] [expr { 0.62 * $width }]] \
-  -pin_names [get_ports {opa_data[*] opb_data[*]}]
-set_io_pin_constraint -region top:[span [expr { 0.64 * $width }] [expr { 0.98 * $width }]] \
-  -pin_names [get_ports {res_valid res_data[*]}]
-
-# West edge, M4: register port, reset and scan above the banks
-set_io_pin_constraint -region left:[span [expr { $stack_top + 2.0 }] [expr { $height - 2.0 }]] \
-  -pin_names [get_ports {reg_* rst_n scan_*}]
-
-# West edge, M4: the clock at the south end, where the clock spine ends
-set_io_pin_constraint -region left:[span 2.0 [expr { 0.05 * $height }]] \
-  -pin_names [get_ports clk]
+if { [llength $unplaced] > 0 } {
+  error "pins: flow/pin_positions.tcl leaves [llength $unplaced] pins unplaced: [lrange $unplaced 0 9]"
+}
+puts "pins: every signal pin placed from flow/pin_positions.tcl"

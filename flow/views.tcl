@@ -44,7 +44,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::mxu_views 1
 set ::clock_tree_built 1
 if { $mode eq "shift" } {
-  read_sdc $::env(MXU_ROOT)/constraints/shift.sdc
+  read_sdc $::env(MXU_SHIFT_SDC)
 } else {
   read_sdc $::env(MXU_FUNC_SDC)
 }

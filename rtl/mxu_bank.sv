@@ -47,7 +47,7 @@ module mxu_bank #(
   logic [31:0] lookup_i;
   logic [31:0] lookup_q;
   logic        lookup_match_sum;
-  logic        lookup_match_written;
+  logic        lookup_use_sram;
 
   // Sum register, written to the SRAM in the next cycle
   logic        sum_valid;
@@ -64,6 +64,7 @@ module mxu_bank #(
   logic        match_sum;
   logic        match_written;
   logic [63:0] sram_read_data;
+  logic [63:0] bypass;
   logic [63:0] base;
   logic [63:0] sum;
   logic        sram_read_enable;
@@ -121,21 +122,23 @@ module mxu_bank #(
     lookup_i             <= crossbar_i;
     lookup_q             <= crossbar_q;
     lookup_match_sum     <= match_sum;
-    lookup_match_written <= match_written;
+    lookup_use_sram      <= !crossbar_start && !match_sum && !match_written;
   end
 
-  // Pick the newest copy of the word
+  // Pick the newest copy of the word. The SRAM's read data arrive late in
+  // the cycle, so the bypass copies are selected first and the SRAM word
+  // passes one two-way select whose control was decided a cycle earlier.
   always_comb begin
     if (lookup_start) begin
-      base = '0;
+      bypass = '0;
     end else if (lookup_match_sum) begin
-      base = sum_data;
-    end else if (lookup_match_written) begin
-      base = written_data;
+      bypass = sum_data;
     end else begin
-      base = sram_read_data;
+      bypass = written_data;
     end
   end
+
+  assign base = lookup_use_sram ? sram_read_data : bypass;
 
   // Add the product to both halves
   assign sum[31:0]  = base[31:0] + lookup_i;

@@ -36,7 +36,8 @@ module mxu_cmac (
   logic [6:0]          multiply_word;
   logic [4:0]          multiply_shift;
 
-  logic signed [31:0]  rounding;
+  logic signed [31:0]  element_rounding;
+  logic signed [31:0]  multiply_rounding;
   logic signed [31:0]  sum_i;
   logic signed [31:0]  sum_q;
 
@@ -44,6 +45,14 @@ module mxu_cmac (
   assign u_imaginary = element_u[23:12];
   assign v_real      = element_v[11:0];
   assign v_imaginary = element_v[23:12];
+
+  // Decode the rounding constant of the shift a stage ahead of its use
+  always_comb begin
+    element_rounding = 32'sd0;
+    if (element_shift != 5'd0) begin
+      element_rounding[element_shift - 5'd1] = 1'b1;
+    end
+  end
 
   // Register the four partial multiplies
   always_ff @(posedge clock) begin
@@ -55,6 +64,7 @@ module mxu_cmac (
     multiply_bank       <= element_bank;
     multiply_word       <= element_word;
     multiply_shift      <= element_shift;
+    multiply_rounding   <= element_rounding;
   end
 
   always_ff @(posedge clock) begin
@@ -66,15 +76,8 @@ module mxu_cmac (
   end
 
   // Form conj(u) * v with the rounding constant of the shift
-  always_comb begin
-    rounding = 32'sd0;
-    if (multiply_shift != 5'd0) begin
-      rounding[multiply_shift - 5'd1] = 1'b1;
-    end
-  end
-
-  assign sum_i = 32'(real_real) + 32'(imaginary_imaginary) + rounding;
-  assign sum_q = 32'(real_imaginary) - 32'(imaginary_real) + rounding;
+  assign sum_i = 32'(real_real) + 32'(imaginary_imaginary) + multiply_rounding;
+  assign sum_q = 32'(real_imaginary) - 32'(imaginary_real) + multiply_rounding;
 
   // Register the shifted product
   always_ff @(posedge clock) begin

@@ -15,6 +15,7 @@ module mxu_rotation (
 
   // A pivot pair presented with pivot_valid in cycle t + 1 loads the coefficients at edge t + 10.
   // Stages: capture t+1, squares t+2, norm t+3, mxu_rsqrt t+4 to t+8, scaling t+9, coefficients t+10.
+  // The scaling stage forms two partial products, and the coefficient stage adds them before the shift.
   localparam int PAIR_DELAY = 7;
 
   localparam logic [23:0] ONE  = {12'sd0, 12'sd1024};
@@ -36,8 +37,11 @@ module mxu_rotation (
   logic [14:0]         reciprocal;
 
   logic signed [11:0]  scale_part [4];
-  logic signed [15:0]  scale_factor;
+  logic signed [8:0]   scale_high;
+  logic signed [7:0]   scale_low;
   logic signed [27:0]  rounding;
+  logic signed [20:0]  scaled_high [4];
+  logic signed [19:0]  scaled_low [4];
   logic signed [27:0]  scaled [4];
   logic [3:0]          scaled_exponent;
   logic                scaled_zero;
@@ -100,20 +104,32 @@ module mxu_rotation (
     .reciprocal (reciprocal)
   );
 
-  // Scale each part with the rounding constant 2^(15 - s)
+  // Scale each part by the upper eight and the lower seven bits of the
+  // reciprocal, and add the rounding constant 2^(15 - s) to the lower product.
+  // No product overflows its register, so the sum below equals
+  // part * reciprocal + 2^(15 - s) in 28 bits.
   assign scale_part[0] = pair_a[PAIR_DELAY][11:0];
   assign scale_part[1] = pair_a[PAIR_DELAY][23:12];
   assign scale_part[2] = pair_b[PAIR_DELAY][11:0];
   assign scale_part[3] = pair_b[PAIR_DELAY][23:12];
-  assign scale_factor  = signed'({1'b0, reciprocal});
+  assign scale_high    = signed'({1'b0, reciprocal[14:7]});
+  assign scale_low     = signed'({1'b0, reciprocal[6:0]});
   assign rounding      = 28'sd1 <<< (5'd15 - 5'(exponent));
 
   always_ff @(posedge gated_clock) begin
     for (int index = 0; index < 4; index++) begin
-      scaled[index] <= scale_part[index] * scale_factor + rounding;
+      scaled_high[index] <= scale_part[index] * scale_high;
+      scaled_low[index]  <= scale_part[index] * scale_low + 20'(rounding);
     end
     scaled_exponent <= exponent;
     scaled_zero     <= norm_zero;
+  end
+
+  // Add the partial products
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      scaled[index] = (28'(scaled_high[index]) <<< 7) + 28'(scaled_low[index]);
+    end
   end
 
   // Shift right by 16 - s

@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 # Sign-off of a routed variant: the sign-off command and the project's own checks
 #
-# Usage: scripts/signoff_all.sh VARIANT [CORES]
-# Runs every step even when one fails, prints a line for each, and exits
-# non-zero when any step failed. The sign-off command records its figures
-# in runs/signoff.csv.
+# Usage: scripts/signoff_all.sh VARIANT [CORES] [GRADE]
+# GRADE is 983 (the default) or 1106. Runs every step even when one fails,
+# prints a line for each, and exits non-zero when any step failed. The
+# sign-off command records its figures in runs/signoff.csv.
 
 set -u
-variant=${1:?usage: scripts/signoff_all.sh VARIANT [CORES]}
+variant=${1:?usage: scripts/signoff_all.sh VARIANT [CORES] [GRADE]}
 cores=${2:-8}
+grade=${3:-983}
+case $grade in
+  983) config=signoff/mxu.toml ;;
+  1106) config=signoff/mxu_1106.toml ;;
+  *) echo "signoff-all: GRADE is 983 or 1106, not $grade"; exit 1 ;;
+esac
 results=build/flow/results/asap7/mxu/$variant
 failed=0
 summary=()
@@ -26,15 +32,15 @@ step() {
   fi
 }
 
-step "sign-off command" signoff run signoff/mxu.toml -D variant=$variant -j $cores --record
-step "floorplan and scan targets" make check-floorplan FLOW_VARIANT=$variant CHECK_ODB=$results/6_final.odb
-step "clock insertion delay and skew" make clock-report FLOW_VARIANT=$variant CLOCK_ODB=$results/6_final.odb
-step "SLVT share" make vt-report FLOW_VARIANT=$variant VT_ODB=$results/6_final.odb
-step "scan flush" make scan FLOW_VARIANT=$variant SCAN_ODB=$results/6_final.odb
-step "four-state reset" make xprop FLOW_VARIANT=$variant
-step "hand-off views" make views FLOW_VARIANT=$variant
+step "sign-off command" signoff run $config -D variant=$variant -j $cores --record
+step "floorplan and scan targets" make check-floorplan GRADE=$grade FLOW_VARIANT=$variant CHECK_ODB=$results/6_final.odb
+step "clock insertion delay and skew" make clock-report GRADE=$grade FLOW_VARIANT=$variant CLOCK_ODB=$results/6_final.odb
+step "SLVT share" make vt-report GRADE=$grade FLOW_VARIANT=$variant VT_ODB=$results/6_final.odb
+step "scan flush" make scan GRADE=$grade FLOW_VARIANT=$variant SCAN_ODB=$results/6_final.odb
+step "four-state reset" make xprop GRADE=$grade FLOW_VARIANT=$variant
+step "hand-off views" make views GRADE=$grade FLOW_VARIANT=$variant
 
 # Summarize
-echo "signoff-all: summary for $variant"
+echo "signoff-all: summary for $variant at grade $grade"
 printf '  %s\n' "${summary[@]}"
 exit $failed

@@ -39,6 +39,19 @@ module mxu_gating_tb;
   localparam int PIVOT_LAST_EDGE = 10;
   localparam int PIVOT_TO_ROTATION = 16;
 
+  // Product k of a GRAM presented in cycle t takes its bank's read port at
+  // edge t + 5 + k, and a READ presented in cycle u samples it at edge u + 2.
+  localparam int ACCUMULATE_READ_EDGE = 5;
+  localparam int READ_SAMPLE_EDGE = 2;
+  localparam int LAST_PRODUCT = 7;
+  localparam int EVENT_VISIBLE = 16;
+
+  // Scan window inside a busy stretch, from its first operation
+  localparam int BUSY_SCAN_START = 3;
+  localparam int BUSY_SCAN_CYCLES = 10;
+
+  localparam int MIDDLE_RESET_CYCLES = 2;
+
   localparam bit [3:0] OPCODE_GRAM = 4'd1;
   localparam bit [3:0] OPCODE_PIVOT = 4'd2;
   localparam bit [3:0] OPCODE_ROT = 4'd3;
@@ -55,7 +68,9 @@ module mxu_gating_tb;
   localparam bit [15:0] BANK_MAP0_RESET = 16'hC840;
   localparam bit [15:0] BANK_MAP1_RESET = 16'hD951;
   localparam bit [15:0] BANK_MAP1_TOP = 16'hFB73;
+  localparam bit [31:0] STATUS_READ_CONFLICT = 32'h0000_0004;
   localparam bit [31:0] STATUS_ILLEGAL = 32'h0000_0008;
+  localparam bit [31:0] STATUS_ALL = 32'h0000_000F;
 
   // Ports of mxu
 
@@ -400,17 +415,70 @@ module mxu_gating_tb;
       rst_low_at[cursor + index] = 1;
       expect_every_gate(cursor + index + 1, 0);
     end
+
+    // Return the bank maps to their reset values
+    bank_map[0] = BANK_MAP0_RESET;
+    bank_map[1] = BANK_MAP1_RESET;
   endfunction
 
   function automatic void add_scan(int count);
     if (!room(count)) begin
       return;
     end
-    for (int index = 0; index < count; index++) begin
-      scan_at[cursor] = 1;
-      expect_every_gate(cursor, 1);
-      cursor++;
+    mark_scan(cursor, count);
+    cursor += count;
+  endfunction
+
+  // Hold scan_en high in count cycles from cycle first. The cursor does not
+  // move, so that operations can fall in the window.
+  function automatic void mark_scan(int first, int count);
+    if (first + count > CYCLE_LIMIT) begin
+      report_error("the scan window ends past the bench's cycle limit");
+      return;
     end
+    for (int index = 0; index < count; index++) begin
+      scan_at[first + index] = 1;
+      expect_every_gate(first + index, 1);
+    end
+  endfunction
+
+  // Drop the edges still expected for operations that a reset abandons. Every
+  // gate but the operand gate must stand still after the last reset edge.
+  function automatic void abandon_operations(int last_reset_edge);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate != OPERAND) begin
+        for (int edge_cycle = last_reset_edge + 1; edge_cycle < CYCLE_LIMIT; edge_cycle++) begin
+          expectation[gate][edge_cycle] = FORBID;
+        end
+      end
+    end
+  endfunction
+
+  // Present a GRAM on a column of set 0 and a READ of its bank that samples
+  // the read port at the edge of the column's last product, so that the READ
+  // loses the bank. The bank's event_read_conflict is then set together with
+  // lookup_valid, so it never opens the gate alone.
+  function automatic void add_conflicting_read(int column, int offset, int seed);
+    int bank;
+    int member [LANES];
+    bank = column_bank(0, column);
+    for (int lane = 0; lane < LANES; lane++) begin
+      member[lane] = 0;
+    end
+    member[bank / 4] = bank % 4;
+    add_operation(gram_operation(column, 1, 0, offset), seed);
+    add_idle(ACCUMULATE_READ_EDGE + LAST_PRODUCT - READ_SAMPLE_EDGE - 1);
+    add_operation(read_operation(offset, member), seed + 1);
+  endfunction
+
+  // Present a Gram segment with a READ of members 1 and 2 in each free cycle,
+  // then a PIVOT
+  function automatic void add_busy_stretch(bit set, int offset, int seed);
+    for (int column = 0; column < COLUMNS; column++) begin
+      add_operation(gram_operation(column, 1, set, offset), seed + column);
+      add_operation(read_members(offset + column, 1, 2, 1, 2), seed + COLUMNS + column);
+    end
+    add_operation(pivot_operation(5), seed + 2 * COLUMNS);
   endfunction
 
   function automatic void start_group(string name);
@@ -539,6 +607,39 @@ module mxu_gating_tb;
     add_idle(BANK_LAST_EDGE + 2);
     add_register(0, ADDRESS_STATUS, '0, STATUS_ILLEGAL);
     add_idle(4);
+    finish_group();
+
+    // Let a READ lose a bank to an accumulate, then find read_conflict set
+    start_group("read against accumulate");
+    add_register(1, ADDRESS_STATUS, STATUS_ALL, '0);
+    add_conflicting_read(0, 20, 110);
+    add_idle(EVENT_VISIBLE - 1);
+    add_register(0, ADDRESS_STATUS, '0, STATUS_READ_CONFLICT);
+    add_register(1, ADDRESS_STATUS, STATUS_READ_CONFLICT, '0);
+    add_idle(4);
+    finish_group();
+
+    // Reset with every unit busy, then present operations from the first
+    // cycle with rst_n high
+    start_group("reset in mid-operation");
+    add_busy_stretch(0, 60, 120);
+    add_idle(1);
+    add_reset(MIDDLE_RESET_CYCLES);
+    abandon_operations(cursor + MIDDLE_RESET_CYCLES);
+    add_idle(MIDDLE_RESET_CYCLES);
+    finish_group();
+
+    start_group("operations right out of reset");
+    add_operation(gram_operation(0, 1, 0, 70), 130);
+    add_operation(read_members(3, 0, 0, 0, 0), 131);
+    add_idle(BANK_LAST_EDGE + 2);
+    finish_group();
+
+    // Shift with every unit busy
+    start_group("scan shift while busy");
+    mark_scan(cursor + BUSY_SCAN_START, BUSY_SCAN_CYCLES);
+    add_busy_stretch(1, 40, 140);
+    add_idle(BANK_LAST_EDGE + 2);
     finish_group();
 
     end_cycle = cursor - 1;

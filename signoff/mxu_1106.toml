@@ -1,0 +1,16 @@
+# Datteln-MXU sign-off at 1,105.92 MHz
+
+include = ["signoff/mxu_1106.limits.toml", "signoff/mxu_block.toml"]
+
+design = "design_1106.json"
+
+[vars]
+variant = "base_1106"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1106.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_1106.sdc"]
