@@ -63,7 +63,13 @@ report, a review or a failing test, and is recorded under ``runs/`` with that
 reason. Commit ``b5a5a18`` added the operand, rotation and result
 clock gates for the power goal, with the reasons of the power breakdown in
 ``runs/power_breakdown.rst`` and the review rows G1 to G3 of *MXU design
-review*. The outline was fixed at freeze (see `Floorplan`_).
+review*. For the 1,105.92 MHz grade, commit ``be9c82f`` decides the
+bank's SRAM select a cycle early, splits the rotation unit's scaling
+multiply across the two stages that it spans and decodes the array cells'
+rounding constant one stage earlier. Each change keeps the cycle behaviour
+at every port, and its reason is the path measurement in
+``runs/speed_grade.rst``. The outline was fixed at freeze (see
+`Floorplan`_).
 
 Column count
 ~~~~~~~~~~~~
@@ -213,8 +219,11 @@ address, valid bit and sum of the word written on the previous edge. The
 adder takes the sum register when its address matches, otherwise that second
 register when its address matches, and otherwise the SRAM data. The newest
 match wins. A ``start`` product ignores all three and loads the product. The
-address comparisons are made one cycle ahead and registered, so the one-cycle
-loop is the sum register, a multiplexer and a 32-bit adder.
+address comparisons are made one cycle ahead and registered, and so is the
+decision to take the SRAM data. The two bypass copies and the zero of a
+``start`` are selected among themselves, and the SRAM data, which arrive
+late in the cycle, pass a single two-way select ahead of the adder. The
+one-cycle loop is the sum register, two selects and a 32-bit adder.
 
 With updates of one word at edges 0, 1 and 2, the update at edge 2 reads the
 SRAM at the edge where the update of edge 0 is written. It takes the update
@@ -262,7 +271,10 @@ Rotation unit
 
 The rotation unit is a pipeline of fixed latency that follows the steps
 above: squares, sum, normalization, seed, the Newton step in two multiplies,
-and the four scaling multiplies with rounding. Its result loads the
+and the four scaling multiplies with rounding. Each scaling multiply is
+registered as two partial products, by the upper eight and the lower seven
+bits of the reciprocal, the rounding constant added to the lower one, and
+the coefficient stage adds them before its shift. Its result loads the
 coefficient registers no later than edge *t + 16* for a ``PIVOT`` sampled at
 edge *t*, and a ``ROT`` accepted from then on copies them into its columns.
 
@@ -271,7 +283,10 @@ Clock, reset and modes
 
 There is one clock, ``clk``, at 983.04 MHz, 32 times the 30.72 MHz sample
 rate, with a period of 1017.25 ps. It enters at the southwest corner, where
-the core's clock spine ends.
+the core's clock spine ends. A faster speed grade of the same RTL runs at
+1,105.92 MHz, 36 times the sample rate, with a period of 904.225 ps. Both
+grades have one outline, one set of pins and one cycle behaviour, and differ
+in their constraints and their layout.
 
 ``rst_n`` is registered once near its pin on the west edge and then fanned
 out as the internal reset. No ASAP7 scan flop has an asynchronous reset, so
@@ -346,16 +361,20 @@ Every input is registered within reach of its pin, and every output comes
 straight from a register. The budgets count from the mean clock arrival at the
 registers.
 
-==========================================  ==============  ===============
-Ports                                       Input delay     Output delay
-==========================================  ==============  ===============
-``op_valid``, ``op_data``                   510 ps
-``opa_data``, ``opb_data``                  460 ps
-``res_valid``, ``res_data``                                 460 ps
-``reg_*``, ``rst_n``                        400 ps          400 ps
-every other port in ``func``                460 ps          460 ps
-every port in ``shift``                     4 ns            4 ns
-==========================================  ==============  ===============
+==========================================  =================  =================  ========
+Ports                                       983.04 MHz         1,105.92 MHz       Share
+==========================================  =================  =================  ========
+``op_valid``, ``op_data``, input            510 ps             453.4 ps           50.14%
+``opa_data``, ``opb_data``, input           460 ps             408.9 ps           45.22%
+``res_valid``, ``res_data``, output         460 ps             408.9 ps           45.22%
+``reg_*``, ``rst_n``, input and output      400 ps             355.7 ps           39.33%
+every other port in ``func``                460 ps             408.9 ps           45.22%
+every port in ``shift``                     4 ns               4 ns
+==========================================  =================  =================  ========
+
+The share is that of the period. The faster grade keeps each share, and its
+register budget is rounded up to 355.7 ps, since 355.6 ps would fall short
+of 39.33%. Scan shift runs at 100 MHz in both grades.
 
 The minimum delay is 0 ps on every port. Inputs are driven by
 ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF. Setup is closed at the slow
@@ -458,6 +477,12 @@ Pins                          Edge                                         Layer
 ``scan_*``
 ``clk``                       west, 2 to 7 um above the south core edge    M4
 ============================  ===========================================  =================
+
+Every signal pin stands where release 1.1 put it, in both speed grades.
+The flow's pin placement of run ``release9`` followed the edges above, and
+``scripts/freeze_pins.sh`` copied its table to ``flow/pin_positions.tcl``,
+which ``flow/pins.tcl`` reads in every run. ``make check-pins`` compares the
+two grades' abstracts name for name and shape for shape.
 
 The ``clk`` pin faces the west macro of bank group 0, which sits flush with
 the west and south core edges, so no row lies near it. The clock trunk's

@@ -74,6 +74,11 @@ power4      b5a5a18-  clock tree          -0.5       -0.5         -15.5   n/a   
 release9    b5a5a18   clock tree          +0.7       0            +9.3    n/a        n/a    8,711.0      ``signoff_release9.rst``
 release9    b5a5a18   global route        -0.9       -2.9         +10.1   none       n/a    8,711.0      ``signoff_release9.rst``
 release9    b5a5a18   GDS, two ECO        +26.1      0            +11.0   none       0      8,711.0      ``signoff_release9.rst``
+sg0         b5a5a18+  placement           -5.8       -130.5       n/a     n/a        n/a    8,708.0      ``speed_grade.rst``
+sg0         b5a5a18+  clock tree          -38.7      -2,285.5     +9.2    n/a        n/a    8,708.0      ``speed_grade.rst``
+sg1         be9c82f-  placement           -5.8       -81.5        n/a     n/a        n/a    8,664.5      ``speed_grade.rst``
+sg3         be9c82f-  clock tree          -4.2       -5.8         +9.6    n/a        n/a    8,660.1      ``speed_grade.rst``
+sg4         be9c82f-  clock tree          -1.0       -4.8         +9.7    n/a        n/a    8,736.4      ``speed_grade.rst``
                       rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
@@ -81,7 +86,13 @@ A commit followed by + ran with settings that were being tried on top of
 that commit, and one followed by - ran before a later change of that
 commit, as its record says. Run ``release6`` was built by commit
 ``2d40cb1`` up to the final report and finished by ``6de4252``, which
-changes the ECO alone. Runs ``power1`` to ``power4`` ran the RTL of
+changes the ECO alone. Runs ``sg0`` to ``sg4`` are the 1,105.92 MHz
+grade's, except ``sg3``, which is the 983.04 MHz grade's flow on the same
+RTL. ``sg0`` ran release 1.1's RTL and flow with that grade's
+constraints. ``sg1`` had the bank select change alone, and ``sg3`` and
+``sg4`` the bank select and the rotation split but not the rounding decode
+of ``be9c82f``. Their slack comes from the flow's own constraints, which
+leave ``scan_en`` free. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and
 fast corners. The DRC count of final07 is the sign-off deck's over its

@@ -148,6 +148,40 @@ Fixed pin positions            Every signal pin stands where release 1.1 put it 
 A change that was tried and dropped: keeping each bank adder a module of
 its own through mapping, so that ABC maps it against its own depth. Run
 ``sg2`` synthesized 468 cells (51.6 um2) for each of the 32 adders, which
-took the block from 69,134 to 78,794 cells and added some 1,650 um2 of
-cells, nearly all in the bank channels, whose fill is held to 60%. It was
-not placed.
+took the block from 69,134 to 78,794 cells and its standard-cell area from
+8,665 to about 9,600 um2, the growth nearly all in the bank channels, whose
+fill is held to 60%. It was not placed.
+
+Changes judged at the clock tree stage
+--------------------------------------
+
+Run ``sg1`` placed the bank select change alone. At placement the bank
+loop's worst slack went from -4.2 to -1.3 ps and its misses from 10 to 4.
+Run ``sg4`` took the bank select and the rotation split through the clock
+tree at 7 threads:
+
+=====================  =========  =======  ======  =======  =======  =====  =====  =====
+Class                  Endpoints  Below 0  < -50   Worst    Clock    SRAM   Cells  Wire
+=====================  =========  =======  ======  =======  =======  =====  =====  =====
+``rotation_rsqrt``     896        5        0       -1.0     288.9    0.0    767.1  46.5
+``array_cells``        2,200      5        0       -0.6     320.2    0.0    775.6  7.5
+``bank_loop``          5,984      1        0       -0.1     275.8    239.8  577.3  6.1
+``clock_gate_enable``  60         0        0       +8.2     328.2    0.0    616.9  45.0
+``scan``               18,308     0        0       +12.9    690.7    0.0    163.4  108.6
+``port``               1,045      0        0       +18.8    637.5    0.0    438.7  15.3
+=====================  =========  =======  ======  =======  =======  =====  =====  =====
+
+Every other class has more than +65 ps. Of 29,041 endpoints 11 lie below
+0, against 255 in ``sg0``, and the worst slack is -1.0 ps against -38.7 ps.
+The rotation unit's misses now end in ``scaled_high``, the upper partial
+product. The port paths have +18.8 ps. No change was aimed at them, so their
+margin depends on where hold repair puts its buffers on the ``rst_n``
+branches, which was not read for this run. The workload estimate is 53.7 mW, the
+same as ``sg0``: the split adds 52 registers to the rotation unit, which
+idles behind its clock gate in the workload.
+
+Run ``sg3`` took the same RTL through the 983.04 MHz grade's flow to the
+clock tree. Its worst class is ``rotation_rsqrt`` at +0.2 ps, the bank
+loop has +63.6 ps against +2.6 ps for release 1.1 at the same stage, and
+the channels are 54.5% to 56.8% full and the band quarters 52.3% to 57.6%
+(``make check-floorplan`` on its clock tree database).
