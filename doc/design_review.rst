@@ -15,7 +15,15 @@ clock gates added for the power goal, against the requirements and
 and the earlier RTL in lock step on the same random inputs for 12 million
 cycles, with legal and illegal operations, resets of one to three cycles,
 ``op_valid`` during reset and random data on idle operand ports, and found
-no difference at any port.
+no difference at any port. Rows P1 to P9 come from two reviews of the RTL
+changes of the 1,105.92 MHz grade, against the specification and *MXU
+interface*, before the first full run of commit ``4eb304e``. The first read
+the bank select and the rotation split and ran release 1.1 and the new RTL
+in lock step for 70.6 million cycles from random and zero starts, with
+more than 25,000 random resets and 24,000 ``scan_en`` pulses, and found no
+difference at any port once both designs were reset. The second read the
+rounding decode and ran the release 1.1 and the new array cell in lock step
+for 19 million cycles, with no difference.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +353,79 @@ no difference at any port.
        power goal judges insertion, skew and the port window.
      - Clock report and the sign-off's port skew on the routed run, run
        record ``runs/signoff_release9.rst``.
+   * - P1
+     - A first form of the bank change put the bank adder in a module of
+       its own, which the coefficient proof's own file list lacked, so
+       ``make formal`` stopped at elaboration.
+     - medium
+     - The adder module was dropped before the change landed, since
+       keeping it apart cost 468 cells an adder (``runs/speed_grade.rst``).
+     - ``make formal`` in CI.
+   * - P2
+     - Same-address updates on consecutive cycles and two cycles apart now
+       take the sum and written copies through the new bypass select, with
+       the SRAM decision made a cycle early.
+     - none
+     - No change needed. ``lookup_use_sram`` loads on the same edge from the
+       same signals as ``lookup_start`` and ``lookup_match_sum``.
+     - Locked ``hazards`` case (a copy without the written match fails it),
+       the lock-step runs, 34.3 million sum and 48,740 written bypasses.
+   * - P3
+     - A read that meets an accumulate on one bank.
+     - none
+     - No change needed. The read port logic is unchanged.
+     - Lock-step runs (2.32 million conflicts) and the gating bench's read
+       conflict sequence, which reads ``STATUS``.
+   * - P4
+     - After power-up or a scan load, ``lookup_use_sram`` and the array
+       cell's ``multiply_rounding`` can disagree with the registers they
+       were decoded beside until the unit's next clock edge, so one update in
+       flight can write a word that release 1.1 could not form.
+     - low
+     - *MXU interface* now asks for a reset after a scan load and leaves the
+       SRAM words unspecified, as after power-up. Reset reloads both
+       registers, since every gate passes reset edges.
+     - Four-state reset run (``make xprop``), lock-step runs with resets
+       from random starts, and the locked ``reset`` case.
+   * - P5
+     - The rotation split could lose bits in the partial products.
+     - none
+     - No change needed. The upper product needs 21 bits and the lower one
+       with rounding 20.
+     - Exhaustive comparison of all 2^31 part, reciprocal and exponent
+       values, and the locked ``rotation`` case (a copy with a 19-bit lower
+       product fails it).
+   * - P6
+     - Bit 31 of ``multiply_rounding`` is never set in operation, yet the
+       netlist keeps it as a flop tied low in each column, so four scan
+       flops hold a constant and a scan load of 1 there gives a rounding
+       constant of -2^31.
+     - low
+     - Not changed in this release, since the runs of both grades had
+       started. The scan flush still passes every chain through it.
+     - Scan flush of the routed database (``make scan``).
+   * - P7
+     - The changes add 180 flops, 128 of them in the array cells, clocked
+       whenever a column works, and the 983.04 MHz grade had 1.23 mW of
+       power margin.
+     - medium
+     - The clock-tree-stage estimate of run ``sg5`` is 0.13 mW above that of
+       ``sg4`` at 1,105.92 MHz.
+     - The sign-off power check of both grades' routed runs.
+   * - P8
+     - The claim that each change keeps the cycle behaviour at every port
+       does not hold for the scan chains, which grow, or before the first
+       reset.
+     - low
+     - The specification and ``runs/speed_grade.rst`` now limit the claim to
+       functional ports with ``scan_en`` low, from a reset.
+     - This review.
+   * - P9
+     - ``verilator --lint-only -Wall`` reports the upper bits of the
+       rotation's ``rounding`` unused, since only 20 bits reach the lower
+       product, and the verification notes cited old line numbers of
+       ``rtl/mxu_rotation.sv``.
+     - low
+     - The line numbers are corrected. The unused bits are left, since the
+       runs had started.
+     - This review.

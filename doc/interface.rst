@@ -43,6 +43,8 @@ Port             Dir    Width  Function
 
 The scan ports stand in the RTL with ``scan_out`` tied low and are connected
 to the chains after synthesis. Hold ``scan_en`` at 0 in functional operation.
+After a scan load, reset the block before functional operation. A scan load
+leaves every SRAM word unspecified, as power-up does.
 
 Complex elements
 ~~~~~~~~~~~~~~~~

@@ -66,9 +66,10 @@ clock gates for the power goal, with the reasons of the power breakdown in
 review*. For the 1,105.92 MHz grade, commit ``be9c82f`` decides the
 bank's SRAM select a cycle early, splits the rotation unit's scaling
 multiply across the two stages that it spans and decodes the array cells'
-rounding constant one stage earlier. Each change keeps the cycle behaviour
-at every port, and its reason is the path measurement in
-``runs/speed_grade.rst``. The outline was fixed at freeze (see
+rounding constant one stage earlier. With ``scan_en`` low and from a reset,
+each change keeps the cycle behaviour at every functional port, and its
+reason is the path measurement in ``runs/speed_grade.rst``. The changes add
+180 flops, so the scan chains grow. The outline was fixed at freeze (see
 `Floorplan`_).
 
 Column count

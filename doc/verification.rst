@@ -234,9 +234,9 @@ The sign-off draws 30 mutants of the whole design and 20 of its control
 logic on each run. In the clean sign-off runs of commits ``99e51e0`` and
 ``055f28a`` the same mutant survived (run records ``signoff_release.rst``
 and ``signoff_release2.rst``). It inverts bit 1 of the stage index in
-``pair_b[PAIR_DELAY]`` on line 106 of ``rtl/mxu_rotation.sv``, so that the
+``pair_b[PAIR_DELAY]`` on line 113 of ``rtl/mxu_rotation.sv``, so that the
 scaling stage reads the pivot element ``b`` from stage 5 of the pair delay
-line instead of stage 7. The same change on lines 104, 105 and 107 reads the
+line instead of stage 7. The same change on lines 111, 112 and 114 reads the
 other parts of the pair from stage 5.
 
 The ``rotation`` case ends with a section aimed at it. The section presents
@@ -250,9 +250,10 @@ rest at zero there. The ``ROT`` words are read back and checked against the
 model.
 
 The section does not kill the mutant. The bench was run on a copy of the
-repository with the mutation made by hand, on the line that is now line 106
-and then in turn on lines 104, 105 and 107 (lines 91 to 94 before the clock
-gates of the power goal were added). Every run of every copy ended with ``BENCH PASS``,
+repository with the mutation made by hand, on the line that was then line
+106 and then in turn on lines 104, 105 and 107 (lines 91 to 94 before the
+clock gates of the power goal were added, and lines 111 to 114 since the
+scaling split of commit ``be9c82f``). Every run of every copy ended with ``BENCH PASS``,
 which shows only that the 64 sequences do not tell the mutant apart. The
 reason that no sequence can is the following. For a ``PIVOT`` presented in
 cycle *t*:
@@ -356,7 +357,7 @@ not checked by the tools.
 
 With these facts, no sequence at the ports in functional operation tells
 the mutant apart from the design. The shadow bit compares all four parts of
-the pair, so this holds for each of lines 104 to 107. The scan chains of the
+the pair, so this holds for each of lines 111 to 114. The scan chains of the
 netlist read the coefficient register directly, so it holds only with
 ``scan_en`` at 0.
 

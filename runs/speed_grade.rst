@@ -126,7 +126,8 @@ Changes and their reasons
 -------------------------
 
 Each RTL change restructures logic within stages that the path already
-spans, so that every port behaves cycle for cycle as in release 1.1.
+spans, so that with ``scan_en`` low and from a reset every functional port
+behaves cycle for cycle as in release 1.1.
 
 =============================  =================================================  ================================
 Change                         What it does                                       Reason above
