@@ -123,16 +123,6 @@ set spef [file rootname $odb_file].spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-
-# Count the port budgets from the mean arrival on the extracted tree
-# The database's constraints name the register that stood nearest the mean
-# clock arrival when the flow wrote them. The ECO rounds of release10_eco
-# repaired against that register and saw +26.6 ps of setup, where the
-# sign-off, which finds the register nearest the mean on its own
-# extraction, saw +9.8 ps on a path from rst_n.
-set ::clock_tree_built 1
-source $::env(MXU_SDC)
-set_propagated_clock [all_clocks]
 report_slack "round $round, input"
 report_slew "round $round, input"
 
@@ -180,20 +170,8 @@ repair_design -slew_margin 10 -verbose
 report_slew "round $round, after slew repair"
 
 # Repair setup and hold
-# Rebuffering follows a net's global route. In round 2 of
-# release10_1106_eco one net's route reached 1 of its 21 pins after round 1
-# had rerouted the touched nets afresh (DRT-1231), and repair_timing stopped
-# with RSZ-0074. The repair then runs again without buffering, by sizing,
-# threshold swaps and pin swaps alone.
-set repair_options [list -setup -hold -verbose \
-  -setup_margin $::env(MXU_ECO_SETUP_MARGIN) -hold_margin $::env(MXU_ECO_HOLD_MARGIN)]
-if { [catch { repair_timing {*}$repair_options } message] } {
-  if { ![string match *RSZ-0074* $message] } {
-    error $message
-  }
-  puts "ECO: round $round, repair stopped on a global route ($message), repairing again without buffering"
-  repair_timing {*}$repair_options -skip_buffering
-}
+repair_timing -setup -hold -verbose \
+  -setup_margin $::env(MXU_ECO_SETUP_MARGIN) -hold_margin $::env(MXU_ECO_HOLD_MARGIN)
 report_slack "round $round, repaired"
 
 # Legalize new and resized cells only
