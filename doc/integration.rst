@@ -7,45 +7,37 @@ with the run that measured it. The behaviour at the ports is defined in
 *MXU interface*, and the construction of the block in *MXU specification*.
 Figures are for ``COLUMNS = 4``.
 
-Speed grades
-------------
-
-The block comes in two speed grades of one RTL, with one outline, one set
-of pins and one cycle behaviour at the functional ports. They differ in
-their constraints, their layout and the figures below.
-
-==========================  ===============================  ===============================
-Item                        983.04 MHz                       1,105.92 MHz
-==========================  ===============================  ===============================
-Clock period                1017.25 ps                       904.225 ps
-Functional constraints      ``constraints/func.sdc``         ``constraints/func_1106.sdc``
-Scan shift constraints      ``constraints/shift.sdc``        ``constraints/shift_1106.sdc``,
-                                                             the same 100 MHz
-Sign-off configuration      ``signoff/mxu.toml``             ``signoff/mxu_1106.toml``
-Build                       ``make signoff``                 ``make signoff GRADE=1106``
-Views                       ``build/views/``                 ``build/views_1106/``
-Run of the figures          ``release10_eco``                ``release10_1106_eco``
-==========================  ===============================  ===============================
-
 Source of the figures
 ---------------------
 
-The figures of each grade come from run ``release10`` of commit
-``4eb304e``, one ``make signoff`` of each grade on a fresh clone, followed
-by the ECO stage and the sign-off of commit ``cc02855`` on its routed
-database. Both ended with SIGNOFF PASS, and every own check passed (run
-record ``runs/signoff_release10.rst``, which this page calls the sign-off
-record). Figures that earlier releases gave, and the 983.04 MHz figures of
-release 1.1, stand in the README's section Releases.
+The figures come from run ``release9_eco`` of release 1.1, the sign-off of
+one uninterrupted ``make signoff`` of commit ``b5a5a18`` from a fresh
+clone. The sign-off ended with SIGNOFF PASS, every own check passed, every
+bank channel and array band quarter lies within the plan's 60% fill, and the
+router's own report of the ECO is empty. Release 1.1 adds clock gates and a
+tree of smaller buffers for the power goal, so the clock figures below
+differ from those of release 1.0.1.
 
 ==============================  ==========================================================
 Record                          What this page takes from it
 ==============================  ==========================================================
-``runs/signoff_release10.rst``  Flow, sign-off and own checks of both grades
-``runs/signoff.csv``            The sign-off's figures, rows ``mxu`` and ``mxu_1106``
-``runs/speed_grade.rst``        The paths that set the faster grade's changes
+``runs/signoff_release9.rst``   Flow, sign-off and own checks of ``release9_eco``. Its
+                                title is *Clean sign-off run of the power recovery*,
+                                and this page calls it the sign-off record.
+``runs/signoff.csv``            The sign-off's figures of ``release9_eco`` as numbers
+``runs/index.rst``              The rows of ``release9`` at commit ``b5a5a18``
 ``README.rst``                  The limit of each figure, from its section Targets
 ==============================  ==========================================================
+
+A faster speed grade, 1,105.92 MHz, is built from the same RTL with
+``make signoff GRADE=1106`` (``constraints/func_1106.sdc``,
+``signoff/mxu_1106.toml``, views in ``build/views_1106/``). Its routed
+database ``release10_1106_eco`` passes the sign-off, but the grade is not
+released, so this page gives no figure for it. Its figures stand in the
+README and in ``runs/signoff_release10.rst``. The
+RTL since release 1.1 changes three paths within their stages and behaves
+cycle for cycle as release 1.1 at the functional ports. Both grades place
+every pin where release 1.1 put it (``flow/pin_positions.tcl``).
 
 Where no record holds a figure, this page says that it was not measured and
 names the command that would measure it.
@@ -59,10 +51,8 @@ models, the clock figures and the power.
 Hand-off views
 --------------
 
-``make views FLOW_VARIANT=release10_eco`` writes the views of the routed
-983.04 MHz block into ``build/views/``, and ``make views GRADE=1106
-FLOW_VARIANT=release10_1106_eco`` those of the faster grade into
-``build/views_1106/``. None of them is committed. The target stops
+``make views FLOW_VARIANT=release9_eco`` writes the views of the routed
+block into ``build/views/``. None of them is committed. The target stops
 when a view is missing or empty. Each Liberty model is written at one
 corner in an OpenROAD session of its own, from the functional constraints
 without input drivers. Its arcs count from the ``clk`` pin with the block's
@@ -88,11 +78,9 @@ File                     Content
 =======================  ==========================================================
 
 No record gives the arcs of the two models. Read them from ``mxu_slow.lib``
-and ``mxu_fast.lib`` once ``make views`` has run. On both grades' runs the
+and ``mxu_fast.lib`` once ``make views`` has run. On ``release9_eco`` the
 target wrote and checked all nine views and loaded them beside a wrapper
-netlist (sign-off record, section Own checks). ``make check-pins`` found
-the pins of the two grades' LEF views equal, name for name and shape for
-shape, and equal to those of release 1.1.
+netlist (sign-off record, section Own checks).
 
 Placement in the core
 ---------------------
@@ -100,10 +88,10 @@ Placement in the core
 The block is a 3:2 rectangle of 208.440 by 139.050 um (28,983.6 um2) with
 its long edge north. The operation, operand and result pins lie on that
 edge, so turn it toward the vector register file. The outline has been
-fixed since RTL freeze (*MXU specification*, section Floorplan). Every
-signal pin stands where release 1.1 put it, in both grades
-(``flow/pin_positions.tcl``). The spans below are given in um from the
-die's southwest corner. The LEF holds the exact pin positions.
+fixed since RTL freeze (*MXU specification*, section Floorplan). The pin
+spans below, in um from the die's southwest corner, are those of release
+1.1, whose pin table ``flow/pin_positions.tcl`` now places every pin. The
+LEF holds the exact pin positions.
 
 =================================  =====  ====  =======================================  =====
 Pins                               Edge   Pins  Span (um)                                Layer
@@ -142,7 +130,7 @@ Gram matrix of 16 users          4,096   First operation of a matrix on    First
                                          ``op_data``                       matrix
 ===============================  ======  ================================  ================================  =====
 
-The three figures come from the bench in the sign-offs of both grades
+The three figures come from the bench in the sign-off of ``release9_eco``
 (sign-off record, section Sign-off, and ``bench_bank_read_cycles``,
 ``bench_accumulate_cycles`` and ``bench_gram_cycles`` in
 ``runs/signoff.csv``). They are cycle counts and do not rest on the SRAM's

@@ -392,6 +392,20 @@ Hand-off views                ``make views``            An empty folder, then st
                                                         the block                                     ``VIEWS LOAD FAIL``
 ============================  ========================  ============================================  ====================================
 
+The pin check compares the two speed grades' abstracts pin by pin, name,
+direction, use, layers and shapes. ``make check-pins`` reads the LEF views
+of both grades, and CI reads abstracts of both placed databases.
+``scripts/check_pins_negative.sh`` then spoils the 983.04 MHz abstract
+three ways and passes only when the check fails each copy.
+
+============================  ========================  ============================================  ====================================
+Check                         Command                   Spoiled input                                 Expected misses
+============================  ========================  ============================================  ====================================
+Pins of the two grades        ``make check-pins``       One pin moved by 0.072 um, one pin removed,   ``check-pins: FAIL`` with the moved,
+                                                        one pin put on another layer, one statement   missing or relayered pin, and an
+                                                        that the check does not read                  unread line
+============================  ========================  ============================================  ====================================
+
 The utilization check counts the synthesized cells, the taps and the macros
 over the core and must lie between 47% and 49%. Each bank channel and each
 quarter of the array band, counted from the halo above the highest macro,

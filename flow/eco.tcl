@@ -123,6 +123,22 @@ set spef [file rootname $odb_file].spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Count the port budgets from the mean arrival on the extracted tree
+# The database's constraints name the register that stood nearest the mean
+# clock arrival when the flow wrote them. The 983.04 MHz grade's ECO of
+# release10_eco repaired against that register and saw +26.6 ps of setup
+# where the sign-off, which finds the register nearest the mean on its own
+# extraction, saw +9.8 ps on a path from rst_n. Only the 1,105.92 MHz grade
+# counts afresh (MXU_ECO_RECOUNT in config.mk): on release10's 983.04 MHz
+# database the second round then stopped with RSZ-0074, so that grade keeps
+# the ECO that signed it off.
+if { $::env(MXU_ECO_RECOUNT) } {
+  set ::clock_tree_built 1
+  source $::env(MXU_SDC)
+  set_propagated_clock [all_clocks]
+  puts "ECO: round $round counts the port budgets from the extracted tree"
+}
 report_slack "round $round, input"
 report_slew "round $round, input"
 

@@ -79,6 +79,13 @@ sg0         b5a5a18+  clock tree          -38.7      -2,285.5     +9.2    n/a   
 sg1         be9c82f-  placement           -5.8       -81.5        n/a     n/a        n/a    8,664.5      ``speed_grade.rst``
 sg3         be9c82f-  clock tree          -4.2       -5.8         +9.6    n/a        n/a    8,660.1      ``speed_grade.rst``
 sg4         be9c82f-  clock tree          -1.0       -4.8         +9.7    n/a        n/a    8,736.4      ``speed_grade.rst``
+sg5         be9c82f   clock tree          -0.1       -0.1         +9.7    n/a        n/a    8,780.7      ``speed_grade.rst``
+release10   4eb304e   global route        -1.0       -1.0         +9.9    none       n/a    8,780.7      ``signoff_release10.rst``
+release10   4eb304e   GDS, two ECO        +9.8       0            +9.3    none       0      8,780.7      ``signoff_release10.rst``
+release10f  4eb304e   global route        -4.3       -24.6        +9.3    none       n/a    8,780.7      ``signoff_release10.rst``
+release10f  4eb304e   ECO round 2,        -1.1       -2.2         +10.3   none       n/a    8,780.7      ``signoff_release10.rst``
+                      stopped
+release10f  cc02855   GDS, two ECO        +8.7       0            +10.3   none       0      8,780.7      ``signoff_release10.rst``
                       rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
@@ -91,7 +98,9 @@ grade's, except ``sg3``, which is the 983.04 MHz grade's flow on the same
 RTL. ``sg0`` ran release 1.1's RTL and flow with that grade's
 constraints. ``sg1`` had the bank select change alone, and ``sg3`` and
 ``sg4`` the bank select and the rotation split but not the rounding decode
-of ``be9c82f``. Their slack comes from the flow's own constraints, which
+of ``be9c82f``. ``release10f`` is the 1,105.92 MHz grade of run
+``release10`` (variant ``release10_1106``), whose last row is the ECO of
+``cc02855`` on its routed database. Their slack comes from the flow's own constraints, which
 leave ``scan_en`` free. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and

@@ -186,3 +186,10 @@ clock tree. Its worst class is ``rotation_rsqrt`` at +0.2 ps, the bank
 loop has +63.6 ps against +2.6 ps for release 1.1 at the same stage, and
 the channels are 54.5% to 56.8% full and the band quarters 52.3% to 57.6%
 (``make check-floorplan`` on its clock tree database).
+
+Run ``sg5`` took all three RTL changes through the clock tree at 5 threads.
+One endpoint, in ``scaled_high`` of the rotation unit, lies below 0, at
+-0.1 ps. The array cells' worst slack went from -0.6 to +0.3 ps, the bank
+loop's is +0.4 ps and the port paths' +7.9 ps. The rounding registers add
+128 flops, and the workload estimate rose from 53.7 to 53.8 mW. The full
+runs started from this RTL (``runs/signoff_release10.rst``).
