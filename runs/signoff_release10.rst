@@ -171,7 +171,10 @@ equal, and each equal to release 1.1's LEF::
 
     check-pins: PASS: 816 pins equal
 
-@1106_RELEASE@
+``signoff run signoff/mxu_1106.toml -D variant=release10_1106_eco --release
+-j 12`` on the same build passed (SIGNOFF PASS, 28 checks). Its mutant draw
+caught 29 of 30 and 20 of 20, with the same survivor as the 983.04 MHz
+grade's.
 
 ``runs/release10_1106_eco.png`` shows the routed faster grade with its
 worst setup and hold paths.
