@@ -131,14 +131,15 @@ $(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
 	scripts/negative_checks.sh $(FLOW_VARIANT) $*
 
 # Continuous integration: generated cases and grade description up to date,
-# model checks, the formal proof behind the surviving rotation mutant, bench,
-# mutants and coverage, the flow of each grade through placement with its
-# early sign-off, the pins of the two grades, the floorplan and scan checks,
-# the four-state reset run, and the own checks on spoiled inputs. A step waits only for the steps whose files it reads, so
+# model checks, the formal proof and the reciprocal sweep behind two rotation
+# mutants, bench, mutants and coverage, the flow of each grade through
+# placement with its early sign-off, the pins of the two grades, the
+# floorplan and scan checks, the four-state reset run, and the own checks on
+# spoiled inputs. A step waits only for the steps whose files it reads, so
 # a failed step stops those alone. Each step writes a log of its own under
 # build/ci, which is printed when the step ends.
 CI_LOGS = build/ci
-CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal function gating synth xprop place early \
+CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal rsqrt function gating synth xprop place early \
 	synth-1106 place-1106 early-1106 pins floorplan scan negative)
 
 .PHONY: ci-summary $(CI_STEPS)
@@ -155,8 +156,8 @@ ci:
 	exit $$status
 
 # Thread counts are pinned so that at most 15 threads are busy at once, apart
-# from the few minutes in which the model checks, the formal proof and the
-# reset run overlap the rest. The two grades' flows take 5 each, beside the
+# from the few minutes in which the model checks, the formal proof, the
+# reciprocal sweep and the reset run overlap the rest. The two grades' flows take 5 each, beside the
 # function sign-off's 5. The gating bench's spoiled copies take 2 of those 5
 # once the function sign-off ends. Once the blocks are placed, the early
 # sign-offs' 4 and 2, the pin check's 1, the floorplan check's 1, the scan
@@ -169,6 +170,7 @@ ci-vectors: CI_COMMAND = python3 model/make_cases.py && python3 scripts/grade_de
 ci-vectors-diff: CI_COMMAND = git diff --exit-code -- tests/cases design_1106.json
 ci-model: CI_COMMAND = python3 model/test_model.py
 ci-formal: CI_COMMAND = $(MAKE) -j1 formal
+ci-rsqrt: CI_COMMAND = scripts/rsqrt_sweep.sh
 ci-function: CI_COMMAND = signoff run signoff/mxu.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci-function
 ci-gating: CI_COMMAND = scripts/gating_negative.sh
 ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=5
@@ -410,3 +412,9 @@ check-pins:
 .PHONY: formal
 formal:
 	formal/mutant_proof.sh
+
+# Sweep mxu_rsqrt over every norm that the rotation unit can form, and show
+# the sweep failing on a copy with a lowered seed
+.PHONY: rsqrt-proof
+rsqrt-proof:
+	scripts/rsqrt_sweep.sh

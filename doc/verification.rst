@@ -361,6 +361,34 @@ the pair, so this holds for each of lines 111 to 114. The scan chains of the
 netlist read the coefficient register directly, so it holds only with
 ``scan_en`` at 0.
 
+Reciprocal bit 14
+~~~~~~~~~~~~~~~~~
+
+The sign-off runs of both grades on commit ``4eb304e`` left one mutant
+alive, number 16. It holds ``reciprocal[14]`` of ``mxu_rsqrt``, which the
+rotation unit uses as bit 7 of ``scale_high``, at 1. You run
+``make rsqrt-proof`` to show that this bit is already 1 for every norm that
+the unit can form, so that the mutant changes no output.
+
+The script ``scripts/rsqrt_sweep.sh`` builds the Verilator bench
+``tests/rsqrt/mxu_rsqrt_sweep.cpp`` around ``mxu_rsqrt`` alone in
+``build/rsqrt``. The bench presents every norm from 0 to 2^24, one per
+clock, and compares ``reciprocal`` and ``exponent`` with
+``rotation_coefficients`` of ``model/mxu_model.py``, using the model's seed
+table. The norm is the sum of the squares of four signed 12-bit parts, so
+it never exceeds 4 * 2048^2 = 2^24, and the sweep covers every value that
+the unit can present. For norm 0 the bench checks only ``norm_zero``,
+because the coefficient register then loads ``Ca = 1`` and ``Cb = 0``
+without reading the reciprocal.
+
+Over the nonzero norms the reciprocal lies between 16384 and 32756, so bit
+14 is always set. The lower bound is reached exactly, first at norm 16382
+and again at norm 2^24. The script then sweeps a copy of the module whose
+default seed, which only norm 2^24 uses, is lowered by 1, and requires that
+sweep to fail there with bit 14 clear. It prints ``RSQRT PROOF PASS`` only
+when the RTL passes all 2^24 + 1 norms and the copy fails. The whole run
+takes about 30 s on one thread, and CI runs it.
+
 Own checks
 ----------
 

@@ -161,10 +161,9 @@ export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route_report.tcl
 # fills the bank channels, where most endpoints near it are scan inputs.
 # Between 10 and 11 ps release5_eco had 141 endpoints at the fast corner,
 # between 10 and 15 ps release3_eco had 1,440.
-# The 1,105.92 MHz grade's ECO reads the constraints afresh on each round's
-# extracted tree, so that its port budgets count from the mean arrival that
-# the sign-off finds (flow/eco.tcl).
-export MXU_ECO_RECOUNT      = $(if $(MXU_FAST),1,0)
+# Each ECO round reads the constraints afresh on its extracted tree, so that
+# the port budgets count from the mean arrival that the sign-off finds
+# (flow/eco.tcl).
 export MXU_ECO_SETUP_MARGIN = 25
 export MXU_ECO_HOLD_MARGIN  = 11
 export MXU_ECO_SETUP_GOAL   = 16

@@ -126,19 +126,24 @@ foreach corner {slow fast} {
 
 # Count the port budgets from the mean arrival on the extracted tree
 # The database's constraints name the register that stood nearest the mean
-# clock arrival when the flow wrote them. The 983.04 MHz grade's ECO of
-# release10_eco repaired against that register and saw +26.6 ps of setup
-# where the sign-off, which finds the register nearest the mean on its own
-# extraction, saw +9.8 ps on a path from rst_n. Only the 1,105.92 MHz grade
-# counts afresh (MXU_ECO_RECOUNT in config.mk): on release10's 983.04 MHz
-# database the second round then stopped with RSZ-0074, so that grade keeps
-# the ECO that signed it off.
-if { $::env(MXU_ECO_RECOUNT) } {
-  set ::clock_tree_built 1
-  source $::env(MXU_SDC)
-  set_propagated_clock [all_clocks]
-  puts "ECO: round $round counts the port budgets from the extracted tree"
-}
+# clock arrival when the flow wrote them. The ECO of release10_eco repaired
+# against that register and saw +26.6 ps of setup where the sign-off, which
+# finds the register nearest the mean on its own extraction, saw +9.8 ps on
+# a path from rst_n.
+set ::clock_tree_built 1
+source $::env(MXU_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO: round $round counts the port budgets from the extracted tree"
+
+# Leave the scan inputs' setup to the shift mode
+# The flow's constraints free scan_en, so that the shift paths get hold
+# repair, and so also time scan_en and scan_in against the functional clock
+# with the data budget. The sign-off holds scan_en at 0 in the functional
+# mode and times both ports in the shift mode at 100 MHz with a 4 ns budget.
+# On the routed databases of release10 those functional-clock paths to the
+# SE pins set the ECO's worst setup slack, and rebuffering their enable
+# tree stopped the second round with RSZ-0074 in both grades.
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 report_slack "round $round, input"
 report_slew "round $round, input"
 
