@@ -418,3 +418,21 @@ formal:
 .PHONY: rsqrt-proof
 rsqrt-proof:
 	scripts/rsqrt_sweep.sh
+
+# Count the detailed router's violations on a routed database in a fresh
+# session, routing on the flow's layers M2 to M7. The ECO's router can report
+# violations after a DRT-1231 retry that the written database does not hold.
+RECHECK_ODB ?= $(WORK)/results/asap7/mxu/$(FLOW_VARIANT)/6_final.odb
+RECHECK_WORK = build/recheck/$(FLOW_VARIANT)
+
+.PHONY: route-recheck
+route-recheck:
+	@mkdir -p $(RECHECK_WORK)
+	@echo "route-recheck: log in $(RECHECK_WORK)/route_recheck.log"
+	@RECHECK_ODB=$(RECHECK_ODB) RECHECK_REPORT=$(RECHECK_WORK)/route_drc.rpt RECHECK_THREADS=$(NUM_CORES) \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/route_recheck.tcl \
+		> $(RECHECK_WORK)/route_recheck.log 2>&1; \
+	status=$$?; \
+	grep -E "route-recheck|Number of violations|Total wire length =|Total number of vias" $(RECHECK_WORK)/route_recheck.log; \
+	exit $$status

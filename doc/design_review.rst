@@ -7,7 +7,7 @@ budgets. Each row below gives a failing case that the review showed, its
 severity, the fix taken into *MXU specification* and *MXU interface* or the
 reason for none, and the test or run that covers it. Rows R1 to R12 come from
 the first review and rows S1 to S3 from a second review of the plan. Rows C1
-to C8 come from reading the records of the signed-off release runs, and rows
+to C10 come from reading the records of the signed-off release runs, and rows
 F1 to F4 from a review, against the requirements alone, of the floorplan
 section rewritten after row C3. Rows G1 to G3 come from a review of the
 clock gates added for the power goal, against the requirements and
@@ -267,7 +267,12 @@ for 19 million cycles, with no difference.
        works off what the first left.
      - ECO of run ``release6`` (run record ``signoff_release6.rst``): one
        stop on DRT-1231 in round 1, 40 violations after its retry, none
-       after round 2.
+       after round 2. In run ``release11`` the faster grade's round 1
+       stopped once and ended its retry with 487 violations, and its
+       second round was not kept. A fresh router session on the signed-off
+       database (``make route-recheck``) found none and rerouted nothing
+       (run record ``signoff_release11.rst``), so those 487 were the
+       retry's own and not in the database.
    * - C9
      - The ECO of ``release3`` and ``release5`` repaired setup at the slow
        corner to a 25 ps estimate and lost about 24 ps of it in the reroute.
@@ -286,6 +291,26 @@ for 19 million cycles, with no difference.
      - Runs ``release5_rounds`` and ``release6`` (run records
        ``eco_rounds.rst`` and ``signoff_release6.rst``): setup at SS
        +16.6 ps and hold at FF +11.0 ps at sign-off.
+   * - C10
+     - The ECO of ``release10`` stopped in its second round with RSZ-0074
+       in the 1,105.92 MHz grade, and so did a trial of the 983.04 MHz
+       grade, each on a net of the scan-enable tree whose global route
+       did not reach all of its pins. The flow's constraints leave
+       ``scan_en`` free, so paths from ``scan_en`` to the ``SE`` pins were
+       timed at the functional clock, set the ECO's worst setup slack and
+       had that tree rebuffered. The ECO also counted the port budgets from
+       the constraints as the flow wrote them, and saw +26.6 ps on
+       ``release10_eco`` where the sign-off saw +9.8 ps.
+     - high
+     - Each ECO round counts the port budgets from the mean arrival on its
+       extracted tree, and sets a false path for setup from ``scan_en`` and
+       ``scan_in``, which the sign-off times in the shift mode alone. Hold
+       repair still sees those paths. Why the global route of that net was
+       broken was not found.
+     - Run ``release11`` (run record ``signoff_release11.rst``): two ECO
+       rounds in each grade without RSZ-0074, and the 983.04 MHz grade's
+       ECO saw +9.3 ps on its input, the figure of the sign-off of
+       ``release10_eco``.
    * - F1
      - The ``clk`` pin faces the west macro of group 0, which sits flush with
        the south and west core edges, and the section said neither where the

@@ -10,34 +10,44 @@ Figures are for ``COLUMNS = 4``.
 Source of the figures
 ---------------------
 
-The figures come from run ``release9_eco`` of release 1.1, the sign-off of
-one uninterrupted ``make signoff`` of commit ``b5a5a18`` from a fresh
-clone. The sign-off ended with SIGNOFF PASS, every own check passed, every
-bank channel and array band quarter lies within the plan's 60% fill, and the
-router's own report of the ECO is empty. Release 1.1 adds clock gates and a
-tree of smaller buffers for the power goal, so the clock figures below
-differ from those of release 1.0.1.
+The figures come from release 1.2, run ``release11``: one uninterrupted
+``make signoff`` of commit ``7a12a5a`` from a fresh clone for each speed
+grade. Its ECO variants are ``release11_eco`` at 983.04 MHz and
+``release11_1106_eco`` at 1,105.92 MHz. Each sign-off ended with SIGNOFF
+PASS, every own check passed, and every bank channel and array band
+quarter lies within the plan's 60% fill. Both grades come from one RTL and
+one flow and differ in their functional clock, their port budgets and the
+flow variant's results. Where a table gives one value, it holds for both.
 
 ==============================  ==========================================================
 Record                          What this page takes from it
 ==============================  ==========================================================
-``runs/signoff_release9.rst``   Flow, sign-off and own checks of ``release9_eco``. Its
-                                title is *Clean sign-off run of the power recovery*,
-                                and this page calls it the sign-off record.
-``runs/signoff.csv``            The sign-off's figures of ``release9_eco`` as numbers
-``runs/index.rst``              The rows of ``release9`` at commit ``b5a5a18``
+``runs/signoff_release11.rst``  Flow, sign-off and own checks of both grades. Its title
+                                is *Clean runs of release 1.2*, and this page calls it
+                                the sign-off record.
+``runs/signoff.csv``            The sign-off's figures of both grades as numbers, in
+                                the rows ``mxu`` and ``mxu_1106``
+``runs/index.rst``              The rows of ``release11`` and ``release11f`` at commit
+                                ``7a12a5a``
 ``README.rst``                  The limit of each figure, from its section Targets
 ==============================  ==========================================================
 
-A faster speed grade, 1,105.92 MHz, is built from the same RTL with
-``make signoff GRADE=1106`` (``constraints/func_1106.sdc``,
-``signoff/mxu_1106.toml``, views in ``build/views_1106/``). Its routed
-database ``release10_1106_eco`` passes the sign-off, but the grade is not
-released, so this page gives no figure for it. Its figures stand in the
-README and in ``runs/signoff_release10.rst``. The
-RTL since release 1.1 changes three paths within their stages and behaves
-cycle for cycle as release 1.1 at the functional ports. Both grades place
-every pin where release 1.1 put it (``flow/pin_positions.tcl``).
+==========================  ==================================  ==================================
+Item                        983.04 MHz                          1,105.92 MHz
+==========================  ==================================  ==================================
+Period                      1,017.25 ps                         904.225 ps
+Build                       ``make signoff``                    ``make signoff GRADE=1106``
+Sign-off configuration      ``signoff/mxu.toml``                ``signoff/mxu_1106.toml``
+Functional constraints      ``constraints/func.sdc``            ``constraints/func_1106.sdc``
+Shift constraints           ``constraints/shift.sdc``           ``constraints/shift_1106.sdc``
+Views                       ``build/views/``                    ``build/views_1106/``
+==========================  ==================================  ==================================
+
+Both grades place every pin where release 1.1 put it
+(``flow/pin_positions.tcl``), and ``make check-pins`` finds the pins of
+their LEF views equal. The RTL since release 1.1 changes three paths
+within their stages and behaves cycle for cycle as release 1.1 at the
+functional ports.
 
 Where no record holds a figure, this page says that it was not measured and
 names the command that would measure it.
@@ -51,8 +61,9 @@ models, the clock figures and the power.
 Hand-off views
 --------------
 
-``make views FLOW_VARIANT=release9_eco`` writes the views of the routed
-block into ``build/views/``. None of them is committed. The target stops
+``make views FLOW_VARIANT=release11_eco`` writes the views of the routed
+block into ``build/views/``, and ``make views GRADE=1106
+FLOW_VARIANT=release11_1106_eco`` into ``build/views_1106/``. None of them is committed. The target stops
 when a view is missing or empty. Each Liberty model is written at one
 corner in an OpenROAD session of its own, from the functional constraints
 without input drivers. Its arcs count from the ``clk`` pin with the block's
@@ -78,9 +89,11 @@ File                     Content
 =======================  ==========================================================
 
 No record gives the arcs of the two models. Read them from ``mxu_slow.lib``
-and ``mxu_fast.lib`` once ``make views`` has run. On ``release9_eco`` the
-target wrote and checked all nine views and loaded them beside a wrapper
-netlist (sign-off record, section Own checks).
+and ``mxu_fast.lib`` once ``make views`` has run. On both grades of
+``release11`` the target wrote and checked all nine views and loaded them
+beside a wrapper netlist (sign-off record). Loaded that way, the slow
+model of the faster grade gives 85.5 ps of setup for ``op_valid`` at
+``clk`` and 266.8 ps from ``clk`` to ``res_valid``.
 
 Placement in the core
 ---------------------
@@ -130,8 +143,8 @@ Gram matrix of 16 users          4,096   First operation of a matrix on    First
                                          ``op_data``                       matrix
 ===============================  ======  ================================  ================================  =====
 
-The three figures come from the bench in the sign-off of ``release9_eco``
-(sign-off record, section Sign-off, and ``bench_bank_read_cycles``,
+The three figures come from the bench in the sign-off of each grade of
+``release11``, which gave the same counts (sign-off record, and ``bench_bank_read_cycles``,
 ``bench_accumulate_cycles`` and ``bench_gram_cycles`` in
 ``runs/signoff.csv``). They are cycle counts and do not rest on the SRAM's
 timing.
@@ -167,21 +180,21 @@ both corners to the limits that the specification sets at SS. It gives no
 mean arrival. The sign-off measures the mean arrival at the registers, from
 which the port budgets count.
 
-==================================  ================  =========  ==============  ==============
-Figure on ``release9_eco``          Report            Corner     Value           Limit
-==================================  ================  =========  ==============  ==============
-Insertion delay, latest sink        clock report      SS         302.3 ps        350 ps
-Insertion delay, latest sink        clock report      FF         214.5 ps        350 ps
-Skew                                clock report      SS         64.8 ps         80 ps
-Skew                                clock report      FF         55.5 ps         80 ps
-Mean arrival at the flops           clock report      SS         261.0 ps
-Mean arrival at the flops           clock report      FF         178.3 ps
-Mean arrival at the registers       sign-off          SS         240.3 ps
-Mean arrival at the registers       sign-off          FF         164.9 ps
-Skew                                sign-off          not named  61.0 ps
-Port skew, ``func``                 sign-off          SS         29.9 ps         50.9 ps
-Clock-pin slew                      sign-off          TT         41.5 ps
-==================================  ================  =========  ==============  ==============
+==============================  ============  =========  ==============  ==============  ==============
+Figure                          Report        Corner     983.04 MHz      1,105.92 MHz    Limit
+==============================  ============  =========  ==============  ==============  ==============
+Insertion delay, latest sink    clock report  SS         316.3 ps        316.1 ps        350 ps
+Insertion delay, latest sink    clock report  FF         221.0 ps        228.2 ps        350 ps
+Skew                            clock report  SS         72.6 ps         74.5 ps         80 ps
+Skew                            clock report  FF         61.6 ps         74.1 ps         80 ps
+Mean arrival at the flops       clock report  SS         265.3 ps        263.1 ps
+Mean arrival at the flops       clock report  FF         182.4 ps        177.0 ps
+Mean arrival at the registers   sign-off      SS         244.5 ps        242.6 ps
+Mean arrival at the registers   sign-off      FF         168.7 ps        163.8 ps
+Skew                            sign-off      not named  69.0 ps         70.0 ps
+Port skew, ``func``             sign-off      SS         22.4 ps         18.5 ps         5% of period
+Clock-pin slew                  sign-off      TT         34.4 ps         28.3 ps
+==============================  ============  =========  ==============  ==============  ==============
 
 Every figure in the table is *SRAM typical*. The SRAM clock pins are sinks
 of the clock report, and their load, taken from the typical view, sits on
@@ -190,11 +203,12 @@ Clock tree). The clock report's figures stand in the sign-off record,
 section Own checks, and the sign-off's in its section Sign-off. The clock
 report's mean is over the flops alone, and the sign-off's over the
 registers by its own extraction, so the two differ. The port skew limit is
-5% of the period, within which the registers at the ports must lie from
-the mean. The port skew above is the ``func`` mode's over its 794
+5% of the period, 50.9 ps at 983.04 MHz and 45.2 ps at 1,105.92 MHz,
+within which the registers at the ports must lie from the mean. The port skew above is the ``func`` mode's over its 794
 registers at the ports, largest at SS, from the check
-``port_skew/func/SS/clk`` in the sign-off's ``build/signoff/mxu/report.json``.
-The sign-off's summary figure ``port_skew_ns`` in its report (39.7 ps) is
+``port_skew/func/SS/clk`` in the sign-off's ``report.json`` under
+``build/signoff/mxu/`` or ``build/signoff/mxu_1106/``. The sign-off's
+summary figure ``port_skew_ns`` in its report (48.3 ps and 50.2 ps) is
 the ``shift`` mode's, which counts every register against a limit of
 0.5 ns.
 
@@ -216,40 +230,44 @@ the mean clock arrival. Every input is registered near its pin and every
 output comes straight from a register (*MXU specification*, section Timing
 budgets).
 
-==========================================  ==============  ===============
-Ports                                       Input budget    Output budget
-==========================================  ==============  ===============
-``op_valid``, ``op_data``                   510 ps
-``opa_data``, ``opb_data``                  460 ps
-``res_valid``, ``res_data``                                 460 ps
-``reg_*``, ``rst_n``                        400 ps          400 ps
-every other port in ``func``                460 ps          460 ps
-every port in ``shift``                     4 ns            4 ns
-==========================================  ==============  ===============
+==================================  ================  ================  ================
+Ports                               Direction         983.04 MHz        1,105.92 MHz
+==================================  ================  ================  ================
+``op_valid``, ``op_data``           input             510 ps            453.4 ps
+``opa_data``, ``opb_data``          input             460 ps            408.9 ps
+``res_valid``, ``res_data``         output            460 ps            408.9 ps
+``reg_*``, ``rst_n``                input, output     400 ps            355.7 ps
+every other port in ``func``        input, output     460 ps            408.9 ps
+every port in ``shift``             input, output     4 ns              4 ns
+==================================  ================  ================  ================
 
+Each budget of the faster grade keeps its share of the period. The register
+budget is rounded up from 355.6 ps (``constraints/func_1106.sdc``).
 The minimum delay is 0 ps on every port. The sign-off drives every input
 with ``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF. Setup is closed
 at SS with 5% on-chip variation and 30 ps of uncertainty, and hold at SS and
 FF with 8 ps.
 
-The slack of ``release9_eco`` is *SRAM typical* (sign-off record, section
-Sign-off):
+The slack of both grades is *SRAM typical* (sign-off record):
 
-=======  ======  ================  ================
-Mode     Corner  Setup slack       Hold slack
-=======  ======  ================  ================
-func     SS      +26.1 ps          +17.9 ps
-func     TT      +219.4 ps         +15.7 ps
-func     FF      +278.8 ps         +11.0 ps
-shift    SS      +5.41 ns          +17.9 ps
-shift    TT      +5.54 ns          +15.7 ps
-shift    FF      +5.57 ns          +11.0 ps
-=======  ======  ================  ================
+=======  ======  ================  ================  ================  ================
+Mode     Corner  Setup, 983.04     Hold, 983.04      Setup, 1,105.92   Hold, 1,105.92
+=======  ======  ================  ================  ================  ================
+func     SS      +26.6 ps          +11.4 ps          +10.7 ps          +21.1 ps
+func     TT      +203.5 ps         +14.7 ps          +156.6 ps         +16.8 ps
+func     FF      +285.3 ps         +9.3 ps           +220.5 ps         +10.3 ps
+shift    SS      +5.43 ns          +11.4 ps          +5.48 ns          +21.1 ps
+shift    TT      +5.55 ns          +14.7 ps          +5.58 ns          +16.8 ps
+shift    FF      +5.59 ns          +9.3 ps           +5.61 ns          +10.3 ps
+=======  ======  ================  ================  ================  ================
 
-The worst setup path runs inside bank 6, from ``lookup_match_sum`` to
-``sum_data[29]``. The worst hold path, at FF, is a scan hop in bank 12 from
-``written_data[33]`` into the scan input of ``sum_data[33]``. Both paths
-lie inside the block.
+At 983.04 MHz the worst setup path runs inside the rotation unit, from
+``rsqrt.reciprocal[9]`` to ``scaled_high[1][19]``, and the worst hold
+path, at FF, is a scan hop from bank 0's ``lookup_i[19]`` into bank 1's
+``lookup_q[4]``. At 1,105.92 MHz the worst setup path runs from the
+sequencer's ``operation_q[5]`` into the enable of column 3's clock gate,
+and the worst hold path, at FF, from ``multiply_bank[1]`` to
+``product_bank[1]`` of column 3. Every one of them lies inside the block.
 
 Reset
 -----
@@ -274,7 +292,7 @@ pin, so nothing is accepted at an edge that ends a cycle with ``rst_n`` low.
 
 *MXU interface*, section Reset, gives every case. The four-state reset
 check (``make xprop``) passed on the RTL and on the synthesized netlist in
-the own checks of ``release9_eco`` (sign-off record, section Own checks). It
+the own checks of both grades of ``release11`` (sign-off record). It
 starts with every register and SRAM word unknown and holds ``rst_n`` low
 for one cycle and, in a second run, for three. From the second cycle after
 the first one with ``rst_n`` low, it expects ``res_valid`` and ``reg_ack``
@@ -289,7 +307,8 @@ Scan
 Item                       Value
 =========================  ===========================================================
 Chains                     16, from ``scan_in[i]`` to ``scan_out[i]``
-Lengths                    566 or 567 flops on ``release9_eco``
+Lengths                    577 or 578 flops on ``release11_eco`` and
+                           ``release11_1106_eco``
 Order file                 ``scan_chains.txt`` beside the placed database, and
                            ``mxu_scan_chains.txt`` among the views
 Shift clock                ``clk`` at up to 100 MHz, the 10 ns of the ``shift`` mode
@@ -304,14 +323,14 @@ flops stay inside a region. The order file gives the order
 of every chain. For each chain it has a line ``chain <i> <flops>
 scan_in[<i>] scan_out[<i>]``, followed by the flops from ``scan_in[i]`` to
 ``scan_out[i]``, one instance name a line. The chain lines give the lengths
-of a run, and ``make scan FLOW_VARIANT=release9_eco SCAN_ODB=<database>``
+of a run, and ``make scan FLOW_VARIANT=release11_eco SCAN_ODB=<database>``
 prints them for the database that it flushes.
 
 Each flop passes its ``QN`` output to the next flop's scan input, so the
 data is inverted at every flop. ``make scan`` prints the resulting polarity
-of every chain. On ``release9_eco`` it found the chains of the routed
-netlist as the order file gives them and passed after 3,155 shift cycles
-over all 16 chains (sign-off record, section Own checks).
+of every chain. On both grades of ``release11`` it found the chains of the
+routed netlist as the order file gives them and passed after 3,210 shift
+cycles over all 16 chains (sign-off record).
 
 ``scan_en`` drives the ``SE`` pin of every scan flop and of every clock
 gate, so every gated register shifts while it is high. Because the ``func``
@@ -329,16 +348,18 @@ Test cases). It then takes the static drop on each rail at that power. It
 counts each SRAM bank at 3 mW. The limit on the drop is 2.5% of the 0.7 V
 supply, 17.5 mV, on each rail (*MXU specification*, section Power grid).
 
-=================================  =======================  ==========================
-Figure on ``release9_eco``         Block                    Left for the core's grid
-=================================  =======================  ==========================
-Power at the workload, TT          95.37 mW
-Static drop, VDD                   1.28% (8.97 mV)          1.22% (8.53 mV)
-Static drop, VSS                   1.31% (9.15 mV)          1.19% (8.35 mV)
-=================================  =======================  ==========================
+==========================  ================  ================  ================  ================
+Figure                      983.04 MHz        Left for the      1,105.92 MHz      Left for the
+                                              core's grid                         core's grid
+==========================  ================  ================  ================  ================
+Power at the workload, TT   95.98 mW                            102.07 mW
+Static drop, VDD            1.28% (8.97 mV)   1.22% (8.53 mV)   1.37% (9.57 mV)   1.13% (7.93 mV)
+Static drop, VSS            1.31% (9.14 mV)   1.19% (8.36 mV)   1.39% (9.76 mV)   1.11% (7.74 mV)
+==========================  ================  ================  ================  ================
 
-Power and drop are *SRAM typical* (sign-off record, section Sign-off, and
-``power_mw`` in ``runs/signoff.csv``). Each share left for the core is the
+Power and drop are *SRAM typical* (sign-off record, and ``power_mw`` in
+``runs/signoff.csv``). The power limit is 96.6 mW at 983.04 MHz and
+108.6 mW at 1,105.92 MHz. Each share left for the core is the
 2.5% limit less the block's figure. Where the core feeds the M9 straps
 through its own grid, that grid's drop adds to the block's, so keep the
 drop of the core's grid up to the M9 straps within that share.

@@ -87,6 +87,12 @@ release10f  4eb304e   ECO round 2,        -1.1       -2.2         +10.3   none  
                       stopped
 release10f  cc02855   GDS, two ECO        +8.7       0            +10.3   none       0      8,780.7      ``signoff_release10.rst``
                       rounds, sign-off
+release11   7a12a5a   global route        -1.0       -1.0         +9.9    none       n/a    8,780.7      ``signoff_release11.rst``
+release11   7a12a5a   GDS, two ECO        +26.6      0            +9.3    none       0      8,780.7      ``signoff_release11.rst``
+                      rounds, sign-off
+release11f  7a12a5a   global route        -4.3       -24.6        +9.3    none       n/a    8,780.7      ``signoff_release11.rst``
+release11f  7a12a5a   GDS, two ECO        +10.7      0            +10.3   none       0      8,780.7      ``signoff_release11.rst``
+                      rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
@@ -100,7 +106,8 @@ constraints. ``sg1`` had the bank select change alone, and ``sg3`` and
 ``sg4`` the bank select and the rotation split but not the rounding decode
 of ``be9c82f``. ``release10f`` is the 1,105.92 MHz grade of run
 ``release10`` (variant ``release10_1106``), whose last row is the ECO of
-``cc02855`` on its routed database. Their slack comes from the flow's own constraints, which
+``cc02855`` on its routed database. ``release11f`` is the 1,105.92 MHz
+grade of run ``release11`` (variant ``release11_1106``). Their slack comes from the flow's own constraints, which
 leave ``scan_en`` free. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and

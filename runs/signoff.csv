@@ -2,7 +2,7 @@ name,figure,value
 mxu,bench_accumulate_cycles,4
 mxu,bench_bank_read_cycles,6
 mxu,bench_gram_cycles,4096
-mxu,cell_area_um2,10210.2
+mxu,cell_area_um2,10210
 mxu,core_area_um2,27501.1
 mxu,die_area_um2,28983.6
 mxu,excepted_endpoints,0
@@ -10,22 +10,22 @@ mxu,exceptions,1
 mxu,hold_slack_ns,0.009323
 mxu,period_ns,1.01725
 mxu,power_mw,95.9845
-mxu,setup_slack_ns,0.009761
+mxu,setup_slack_ns,0.026638
 mxu,synth_cells,69861
 mxu,timed_endpoints,49547
-mxu,wire_length_um,467320
+mxu,wire_length_um,467322
 mxu_1106,bench_accumulate_cycles,4
 mxu_1106,bench_bank_read_cycles,6
 mxu_1106,bench_gram_cycles,4096
-mxu_1106,cell_area_um2,10337.8
+mxu_1106,cell_area_um2,10336.3
 mxu_1106,core_area_um2,27501.1
 mxu_1106,die_area_um2,28983.6
 mxu_1106,excepted_endpoints,0
 mxu_1106,exceptions,1
-mxu_1106,hold_slack_ns,0.010268
+mxu_1106,hold_slack_ns,0.01027
 mxu_1106,period_ns,0.904225
 mxu_1106,power_mw,102.072
-mxu_1106,setup_slack_ns,0.008739
+mxu_1106,setup_slack_ns,0.010712
 mxu_1106,synth_cells,69861
 mxu_1106,timed_endpoints,49547
-mxu_1106,wire_length_um,464995
+mxu_1106,wire_length_um,464954
