@@ -364,8 +364,8 @@ netlist read the coefficient register directly, so it holds only with
 Reciprocal bit 14
 ~~~~~~~~~~~~~~~~~
 
-The sign-off runs of both grades on commit ``4eb304e`` left one mutant
-alive, number 16. It holds ``reciprocal[14]`` of ``mxu_rsqrt``, which the
+The sign-off runs of both grades on commits ``4eb304e`` and ``7a12a5a``
+left one mutant alive, number 16. It holds ``reciprocal[14]`` of ``mxu_rsqrt``, which the
 rotation unit uses as bit 7 of ``scale_high``, at 1. You run
 ``make rsqrt-proof`` to show that this bit is already 1 for every norm that
 the unit can form, so that the mutant changes no output.

@@ -97,7 +97,7 @@ Database                              Violations  Wire length   Vias
 ====================================  ==========  ============  ========
 
 Each was run as ``make route-recheck FLOW_VARIANT=<variant> NUM_CORES=7``
-in the clone of its run and took about 10 minutes.
+in the clone of its run and took about 8 minutes.
 
 The 487 violations were therefore held by the ECO session's router after
 the stopped attempt and are not in the database (*MXU design review*, row
