@@ -63,8 +63,8 @@ Hand-off views
 
 ``make views FLOW_VARIANT=release11_eco`` writes the views of the routed
 block into ``build/views/``, and ``make views GRADE=1106
-FLOW_VARIANT=release11_1106_eco`` into ``build/views_1106/``. None of them is committed. The target stops
-when a view is missing or empty. Each Liberty model is written at one
+FLOW_VARIANT=release11_1106_eco`` into ``build/views_1106/``. None of
+them is committed. The target stops when a view is missing or empty. Each Liberty model is written at one
 corner in an OpenROAD session of its own, from the functional constraints
 without input drivers. Its arcs count from the ``clk`` pin with the block's
 tree propagated, so they contain the block's insertion delay.
@@ -88,12 +88,18 @@ File                     Content
                          ``scan_chains.txt`` (see `Scan`_)
 =======================  ==========================================================
 
-No record gives the arcs of the two models. Read them from ``mxu_slow.lib``
+No record gives every arc of the two models. Read them from ``mxu_slow.lib``
 and ``mxu_fast.lib`` once ``make views`` has run. On both grades of
 ``release11`` the target wrote and checked all nine views and loaded them
-beside a wrapper netlist (sign-off record). Loaded that way, the slow
-model of the faster grade gives 85.5 ps of setup for ``op_valid`` at
-``clk`` and 266.8 ps from ``clk`` to ``res_valid``.
+beside a wrapper netlist (sign-off record). Loaded that way, the models
+give these two arcs, which the load step prints:
+
+=============================  ============  ============  ============  ============
+Arc                            983.04 SS     983.04 FF     1,105.92 SS   1,105.92 FF
+=============================  ============  ============  ============  ============
+``op_valid`` setup at ``clk``  86.1 ps       31.6 ps       85.5 ps       30.6 ps
+``clk`` to ``res_valid``       265.3 ps      158.8 ps      266.8 ps      159.7 ps
+=============================  ============  ============  ============  ============
 
 Placement in the core
 ---------------------

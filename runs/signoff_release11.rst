@@ -207,6 +207,26 @@ the two runs, and found them equal::
 Release 1.1's LEF was not at hand for this run, so the comparison with it
 was not repeated. ``runs/signoff_release10.rst`` records the last one.
 
+Views
+-----
+
+``make views`` of each grade wrote and checked the nine views and loaded
+them beside a wrapper netlist. The load step of the faster grade printed::
+
+    views-load: LEF macro mxu, class BLOCK, 208.440 by 139.050 um, 816 pins (814 signal, 2 supply: VSS, VDD)
+    views-load: linked mxu_wrapper, u_mxu of mxu, 816 of 816 pins connected
+    views-load: slow corner: op_valid setup at clk 85.5 ps, slack 818.7 ps
+    views-load: slow corner: clk to res_valid 266.8 ps, slack 637.4 ps
+    views-load: fast corner: op_valid setup at clk 30.6 ps, slack 873.6 ps
+    views-load: fast corner: clk to res_valid 159.7 ps, slack 744.6 ps
+
+and that of the 983.04 MHz grade::
+
+    views-load: slow corner: op_valid setup at clk 86.1 ps, slack 931.1 ps
+    views-load: slow corner: clk to res_valid 265.3 ps, slack 751.9 ps
+    views-load: fast corner: op_valid setup at clk 31.6 ps, slack 985.7 ps
+    views-load: fast corner: clk to res_valid 158.8 ps, slack 858.4 ps
+
 Release bars
 ------------
 
