@@ -250,3 +250,16 @@ number 16, which holds bit 7 of the rotation's ``scale_high``, bit 14 of
 the reciprocal, at 1. ``make rsqrt-proof`` shows that this bit is 1 for
 every norm that the rotation unit can form (*MXU verification*, section
 Reciprocal bit 14), so the mutant changes no output.
+
+Repeat on the tagged records
+----------------------------
+
+Run ``release12`` repeated ``make signoff NUM_CORES=7`` of both grades side
+by side, each on a fresh clone of commit ``c629b7c`` with an empty
+``build/``, as ``FLOW_VARIANT=release12`` and ``GRADE=1106
+FLOW_VARIANT=release12_1106``. Both exited 0, in 6,440 s and 7,487 s. Every
+ECO figure in the stage table above came out the same, each sign-off gave
+SIGNOFF PASS with ``--record`` (27 checks), every own check passed, and
+``runs/signoff.csv`` of each clone came out unchanged: setup +26.6 ps and
++10.7 ps at SS, hold +9.3 ps and +10.3 ps at FF, 95.98 mW and 102.07 mW.
+The release bars were not run on these builds, for lack of time.
