@@ -3,6 +3,7 @@
   "files": [
     "rtl/mxu_clock_gate.sv",
     "rtl/mxu_sram_128x64.sv",
+    "rtl/mxu_revision_bit.sv",
     "rtl/mxu_regs.sv",
     "rtl/mxu_sequencer.sv",
     "rtl/mxu_rsqrt.sv",

@@ -426,9 +426,11 @@ for 19 million cycles, with no difference.
        flops hold a constant and a scan load of 1 there gives a rounding
        constant of -2^31.
      - low
-     - Not changed in this release, since the runs of both grades had
-       started. The scan flush still passes every chain through it.
-     - Scan flush of the routed database (``make scan``).
+     - The base of release 1.3 keeps 31 bits of the constant, so the four
+       flops are gone. Release 1.2 kept them, since the runs of both grades
+       had started.
+     - The bench of the base, and the scan flush of its routed database
+       (``make scan``).
    * - P7
      - The changes add 180 flops, 128 of them in the array cells, clocked
        whenever a column works, and the 983.04 MHz grade had 1.23 mW of

@@ -72,6 +72,12 @@ reason is the path measurement in ``runs/speed_grade.rst``. The changes add
 180 flops, so the scan chains grow. The outline was fixed at freeze (see
 `Floorplan`_).
 
+The base of release 1.3 changes the RTL twice more. The array cells keep 31
+bits of the rounding constant, since a shift of at most 31 never sets bit 31,
+which removes one constant flop from each column (review row P6). The ``ID``
+register gains the metal revision field ``[11:8]``, which reads 0 in the base
+(see `Spare cells`_). Neither change alters a value at a functional port.
+
 Column count
 ~~~~~~~~~~~~
 
@@ -579,3 +585,58 @@ reaches its latest sink at 320.7 ps at the tree stage of run ``release2``
 (run record ``clock_release2.rst``). The registers at the ports must also
 lie within 5% of the period (51 ps) of the mean clock arrival, because the
 port budgets count from that mean.
+
+Spare cells
+-----------
+
+The base layout holds groups of spare cells, so that a late change of a few
+dozen gates and about two dozen registers can be made in metal alone. Global
+placement's finish adds them (``flow/spare_cells.tcl``) before the scan
+chains are stitched, and finds the band, the channels and the units by
+query. A group is a block of cells about 4 um wide.
+
+=================================  ======  =====  ====================================================
+Spare                              Group   Dense  Serves
+=================================  ======  =====  ====================================================
+``SDFHx1`` (LVT scan flop)         2       6      a new register, already on the clock and a chain
+``NAND2xp5``, ``NOR2xp33``         4 + 4   6 + 6  any logic, with inverters
+``INVx1``                          4       6      inversion, and the scan flops' inverted output
+``AO21x1``, ``OA21x2``             2 + 2   4 + 4  set and clear terms of a register's next state
+``AO22x1``                         2       4      a 2-input multiplexer, with an inverter on the select
+``XOR2xp5``                        1       2      compare and parity
+``BUFx2`` (LVT)                    2       3      a tap on a critical net, next to its source
+``HB1xp67``                        1       2      a hold delay
+``TIEHIx1``, ``TIELOx1``           1 + 1   1 + 1  a constant that a metal change sets
+=================================  ======  =====  ====================================================
+
+Twelve groups stand on a grid of six by two over the array band and two in
+each bank channel, one in each macro row's height. That puts every standard
+cell within 24 um of a group. The flow measures this reach on every placed
+cell and stops over 25 um (``MXU_SPARE_REACH``). The sequencer and the
+register block, where status and error logic gathers, get one dense group
+each at the centre of their registers. That makes 22 groups and 632 cells,
+0.9% of the synthesized cells.
+
+Each group has its own ``TIELOx1`` that holds every spare input low. Outputs
+stay open, and every combinational spare and tie is ``dont_touch``, so no
+repair step resizes or removes it. The ``TIEHIx1`` and ``TIELOx1`` spares
+are separate from that tie and have open outputs.
+
+The spare flops take ``clk`` without a clock gate, so they are sinks of an
+ungated register tap from the base on, and a change adds no sink to the tree.
+A gate would need an enable from the logic that the flop later joins, and an
+open clock runs whenever any such logic needs it. The 52 spare flops cost
+about 0.08 mW with their share of the tree buffers, 1.5 uW a mostly idle
+flop as in ``runs/power_breakdown.rst``. Their ``SE`` is on ``scan_en``
+and the stitching puts them on the chains with the other flops, so a change
+that uses them needs no restitching. Their ``D`` is tied low, so they shift
+and capture zeros.
+
+The spares count in the fill of every channel and band quarter. A standard
+group takes about 2.7 um2 and a dense one 5.2 um2, so a band quarter with
+three groups gains about 8 um2, 0.24% of its rows, and the northwest quarter
+with the two dense groups about 18 um2.
+
+The metal revision field ``ID[11:8]`` comes from four ``mxu_revision_bit``
+cells, each a ``TIELOx1`` of its own. A metal change sets a bit by moving
+its net to a spare ``TIEHIx1``. The base reads the field as 0.

@@ -112,6 +112,12 @@ export PLACE_DENSITY_LB_ADDON = 0
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(MXU_FLOW)/global_place_finish.tcl
+
+# Spare cells
+# Global placement's finish adds groups of spare cells for metal-only
+# changes, and stops if a row lies farther than this from the
+# nearest group (flow/spare_cells.tcl).
+export MXU_SPARE_REACH = 25
 export POST_DETAIL_PLACE_TCL  = $(MXU_FLOW)/place_repair.tcl
 
 # Routing

@@ -1,4 +1,4 @@
-# Global placement finish: density limits and scan chains
+# Global placement finish: density limits, spare cells and scan chains
 
 # Lift the density limits
 # The cells have their places by now. With the partial blockages in place the
@@ -12,5 +12,8 @@ foreach blockage [$block getBlockages] {
 }
 puts "Channels and band: density limits lifted, [llength [$block getBlockages]] blockages left"
 
-# Stitch the scan chains
+# Add the spare cells
+source $::env(MXU_FLOW)/spare_cells.tcl
+
+# Stitch the scan chains, the spare flops among them
 source $::env(MXU_FLOW)/scan_stitch.tcl

@@ -36,8 +36,8 @@ module mxu_cmac (
   logic [6:0]          multiply_word;
   logic [4:0]          multiply_shift;
 
-  logic signed [31:0]  element_rounding;
-  logic signed [31:0]  multiply_rounding;
+  logic [30:0]         element_rounding;
+  logic [30:0]         multiply_rounding;
   logic signed [31:0]  sum_i;
   logic signed [31:0]  sum_q;
 
@@ -47,8 +47,9 @@ module mxu_cmac (
   assign v_imaginary = element_v[23:12];
 
   // Decode the rounding constant of the shift a stage ahead of its use
+  // A shift is at most 31, so bit 31 of the constant is never set.
   always_comb begin
-    element_rounding = 32'sd0;
+    element_rounding = 31'd0;
     if (element_shift != 5'd0) begin
       element_rounding[element_shift - 5'd1] = 1'b1;
     end
@@ -76,8 +77,8 @@ module mxu_cmac (
   end
 
   // Form conj(u) * v with the rounding constant of the shift
-  assign sum_i = 32'(real_real) + 32'(imaginary_imaginary) + multiply_rounding;
-  assign sum_q = 32'(real_imaginary) - 32'(imaginary_real) + multiply_rounding;
+  assign sum_i = 32'(real_real) + 32'(imaginary_imaginary) + 32'(multiply_rounding);
+  assign sum_q = 32'(real_imaginary) - 32'(imaginary_real) + 32'(multiply_rounding);
 
   // Register the shifted product
   always_ff @(posedge clock) begin

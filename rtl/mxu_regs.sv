@@ -71,6 +71,7 @@ module mxu_regs #(
   logic [3:0]  status_events;
   logic [3:0]  status_clear;
   logic [31:0] read_data;
+  logic [3:0]  revision;
 
   // Capture the request
   always_ff @(posedge clock) begin
@@ -115,6 +116,13 @@ module mxu_regs #(
     end
   end
 
+  // Tie the metal revision bits
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : revision_bits
+    mxu_revision_bit revision_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   // Update the sticky status bits; a new event wins over a clear
   assign status_events = {event_illegal, event_read_conflict, event_bank_conflict, event_overrun};
   assign status_clear  = (write_enable && address_q == ADDRESS_STATUS) ? write_data_q[3:0] : 4'd0;
@@ -130,7 +138,7 @@ module mxu_regs #(
   // Select the read data
   always_comb begin
     case (address_q)
-      ADDRESS_ID:         read_data = IDENTITY;
+      ADDRESS_ID:         read_data = IDENTITY | {20'd0, revision, 8'd0};
       ADDRESS_CONTROL:    read_data = {27'd0, control_shift};
       ADDRESS_STATUS:     read_data = {28'd0, status};
       ADDRESS_BANK_MAP0:  read_data = 32'(bank_map0);

@@ -291,6 +291,60 @@ for { set quarter 0 } { $quarter < 4 } { incr quarter } {
     "[format %.1f $x0] to [format %.1f [expr { $x0 + $quarter_width }]] um from the west, [format %.1f $fill]% used, limit [format %.0f $max_fill]%"
 }
 
+# Spare cells: 22 groups, free ones tied low with open outputs
+# A spare whose output is connected, or a spare flop whose D is, is in use
+# and is not judged.
+set spare_groups [dict create]
+set spare_count 0
+set spare_used 0
+set spare_misses {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^spare_(.+)_tie_hold$} $name -> group] } {
+    continue
+  }
+  dict set spare_groups $group 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_* $name] || [string match *_tie_hold $name] } {
+    continue
+  }
+  incr spare_count
+  set master [[$inst getMaster] getName]
+  set used 0
+  if { [string match SDFH* $master] } {
+    set data [[$inst findITerm D] getNet]
+    set used [expr { $data ne "NULL" && ![string match spare_*_tie [$data getName]] }]
+  } else {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set used 1
+      }
+    }
+  }
+  if { $used } {
+    incr spare_used
+    continue
+  }
+  if { ![string match SDFH* $master] && ![$inst isDoNotTouch] } {
+    lappend spare_misses "$name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { ![$iterm isInputSignal] || $pin in {CLK SE SI} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![string match spare_*_tie [$net getName]] } {
+      lappend spare_misses "$name/$pin is not tied"
+    }
+  }
+}
+check "spare cells" [expr { [dict size $spare_groups] == 22 && [llength $spare_misses] == 0 }] \
+  [expr { [llength $spare_misses] ? [join [lrange $spare_misses 0 4] ", "] :
+    "$spare_count spares in [dict size $spare_groups] groups, $spare_used in use" }]
+
 # Pins: north for operations, operands and results; west for the rest
 proc port_boxes { pattern } {
   set found {}

@@ -23,6 +23,9 @@ proc cell_class { inst } {
   if { [string match hold* $name] } {
     return hold
   }
+  if { [string match spare_* $name] } {
+    return spare
+  }
   if { [string match ICG* $master] } {
     return "clock gate"
   }

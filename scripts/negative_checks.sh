@@ -66,6 +66,7 @@ case $group in
       'check: macro edges \.\.\. FAIL' \
       'check: channel 0 \.\.\. FAIL' \
       'check: band quarter 0 \.\.\. FAIL' \
+      'check: spare cells \.\.\. FAIL' \
       -- make check-floorplan FLOW_VARIANT="$variant" CHECK_ODB="$work/mxu_floorplan.odb" \
         CHECK_LOG=negative_floorplan
     ;;

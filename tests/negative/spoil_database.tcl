@@ -72,6 +72,16 @@ switch $kind {
     $macro setPlacementStatus $status
     puts "spoil: moved [$macro getName] 1 um east"
 
+    # Free a spare from its tie and from dont_touch
+    foreach inst [$block getInsts] {
+      if { [string match spare_*_nand2_0 [$inst getName]] } {
+        $inst setDoNotTouch 0
+        [$inst findITerm A] disconnect
+        puts "spoil: untied and released [$inst getName]"
+        break
+      }
+    }
+
     # Remove the upper right macros of groups 2 and 3
     foreach bank {11 15} {
       set macro [bank_macro $bank]
