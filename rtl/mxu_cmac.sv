@@ -38,6 +38,7 @@ module mxu_cmac (
 
   logic [30:0]         element_rounding;
   logic [30:0]         multiply_rounding;
+  logic signed [31:0]  rounding;
   logic signed [31:0]  sum_i;
   logic signed [31:0]  sum_q;
 
@@ -77,8 +78,11 @@ module mxu_cmac (
   end
 
   // Form conj(u) * v with the rounding constant of the shift
-  assign sum_i = 32'(real_real) + 32'(imaginary_imaginary) + 32'(multiply_rounding);
-  assign sum_q = 32'(real_imaginary) - 32'(imaginary_real) + 32'(multiply_rounding);
+  // The constant joins the sums as a signed operand. An unsigned one makes
+  // the whole sum unsigned, which synthesized to 2% more cell area.
+  assign rounding = {1'b0, multiply_rounding};
+  assign sum_i = 32'(real_real) + 32'(imaginary_imaginary) + rounding;
+  assign sum_q = 32'(real_imaginary) - 32'(imaginary_real) + rounding;
 
   // Register the shifted product
   always_ff @(posedge clock) begin
