@@ -377,15 +377,24 @@ views:
 		VIEW_DIR=$(abspath $(VIEW_DIR))
 
 # Build from a clean checkout to GDS, repair what the routed database still
-# misses by one round of the ECO stage, then run the sign-off and the
-# project's own checks on the result.
-signoff:
-	$(MAKE) place
-	$(MAKE) cts
-	$(MAKE) route
-	$(MAKE) final
-	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
-	scripts/signoff_all.sh $(FLOW_VARIANT)_eco $(NUM_CORES) $(GRADE)
+# misses by the timing ECO's rounds, check the routing afresh, then run the
+# sign-off and the project's own checks on the result. This is the base of
+# the metal change. The flow's placement, tree and routes depend on its
+# thread count, so every stage runs at SIGNOFF_CORES whatever NUM_CORES says.
+SIGNOFF_CORES = 7
+BASE_VARIANT = $(FLOW_VARIANT)_eco
+
+.PHONY: signoff-base
+signoff-base:
+	$(MAKE) place NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) cts NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) route NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) final NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(BASE_VARIANT) NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) route-check FLOW_VARIANT=$(BASE_VARIANT) NUM_CORES=$(SIGNOFF_CORES)
+	scripts/signoff_all.sh $(BASE_VARIANT) $(SIGNOFF_CORES) $(GRADE)
+
+signoff: signoff-base
 
 # Compare the pins of the two grades, name for name and shape for shape. By
 # default the hand-off views are compared. PINS_ODB_983 and PINS_ODB_1106
@@ -436,3 +445,64 @@ route-recheck:
 	status=$$?; \
 	grep -E "route-recheck|Number of violations|Total wire length =|Total number of vias" $(RECHECK_WORK)/route_recheck.log; \
 	exit $$status
+
+# Stop on any violation that the recount finds, or on a recount without its
+# count line
+.PHONY: route-check
+route-check: route-recheck
+	@count=$$(grep -E "Number of violations" $(RECHECK_WORK)/route_recheck.log | tail -n 1 | grep -o -E "[0-9]+" | tail -n 1); \
+	if [ -z "$$count" ]; then \
+		echo "route-check: no violation count in $(RECHECK_WORK)/route_recheck.log: FAIL"; \
+		exit 1; \
+	fi; \
+	if [ "$$count" -ne 0 ]; then \
+		echo "route-check: $$count violations in $(RECHECK_ODB): FAIL"; \
+		exit 1; \
+	fi; \
+	echo "route-check: no violation in $(RECHECK_ODB)"
+
+# FAULT register and metal revision 1, a change that is later made in metal
+# alone. The frozen sources stay as they are, and eco/fault.patch applies to
+# a copy of them under build/eco/src.
+ECO_PATCH = eco/fault.patch
+ECO_WORK = build/eco
+ECO_SOURCE = $(ECO_WORK)/src
+ECO_VECTORS = $(ECO_WORK)/vectors
+
+.PHONY: eco-source eco-vectors
+
+# Copy the sources, apply the patch, and write design files for signoff. The
+# signoff command reads paths from the project root, so every path into the
+# copy gets the build/eco/src prefix. Each bench run keeps its name, which
+# the power workload names, and reads its case from the copy through +case.
+# The specification, flow settings and constraints stay those of the root.
+eco-source:
+	@echo "eco-source: copying the frozen sources to $(ECO_SOURCE)"
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/scripts
+	cp -r rtl tb tests model design.json design_1106.json $(ECO_SOURCE)/
+	cp scripts/grade_design.py $(ECO_SOURCE)/scripts/
+	rm -rf $(ECO_SOURCE)/model/__pycache__
+	@echo "eco-source: applying $(ECO_PATCH)"
+	cd $(ECO_SOURCE) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(ECO_PATCH))
+	python3 scripts/eco_design.py design.json $(ECO_WORK)/design.json $(ECO_SOURCE)
+	python3 scripts/eco_design.py design_1106.json $(ECO_WORK)/design_1106.json $(ECO_SOURCE)
+	@echo "eco-source: done"
+
+# Run the patched model's checks, regenerate the cases and the 1,105.92 MHz
+# description beside the copy, and fail on any difference from the patch's.
+eco-vectors:
+	@test -f $(ECO_SOURCE)/rtl/mxu_fault.sv || { echo "eco-vectors: no patched copy, run make eco-source"; exit 1; }
+	rm -rf $(ECO_VECTORS)
+	mkdir -p $(ECO_VECTORS)/scripts
+	cp -r $(ECO_SOURCE)/model $(ECO_SOURCE)/design.json $(ECO_VECTORS)/
+	cp $(ECO_SOURCE)/scripts/grade_design.py $(ECO_VECTORS)/scripts/
+	@echo "eco-vectors: patched model checks"
+	cd $(ECO_VECTORS) && python3 model/test_model.py > model_checks.log 2>&1 || { cat model_checks.log; exit 1; }
+	@tail -n 1 $(ECO_VECTORS)/model_checks.log
+	@echo "eco-vectors: regenerating the cases in $(ECO_VECTORS)"
+	cd $(ECO_VECTORS) && python3 model/make_cases.py && python3 scripts/grade_design.py
+	@echo "eco-vectors: comparing with the cases of $(ECO_PATCH)"
+	diff -r $(ECO_SOURCE)/tests/cases $(ECO_VECTORS)/tests/cases
+	diff $(ECO_SOURCE)/design_1106.json $(ECO_VECTORS)/design_1106.json
+	@echo "eco-vectors: PASS, the patched cases match the patched model"

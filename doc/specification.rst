@@ -598,45 +598,97 @@ query. A group is a block of cells about 4 um wide.
 =================================  ======  =====  ====================================================
 Spare                              Group   Dense  Serves
 =================================  ======  =====  ====================================================
-``SDFHx1`` (LVT scan flop)         2       6      a new register, already on the clock and a chain
-``NAND2xp5``, ``NOR2xp33``         4 + 4   6 + 6  any logic, with inverters
-``INVx1``                          4       6      inversion, and the scan flops' inverted output
+``SDFHx1`` (LVT scan flop)         3       6      a new register, already on a clock and a chain
+``ICGx1``                          1       1      the clock gate of the group's flops
+``NAND2xp5``, ``NOR2xp33``         4 + 4   6 + 8  any logic, with inverters
+``INVx1``                          4       8      inversion, and the scan flops' inverted output
 ``AO21x1``, ``OA21x2``             2 + 2   4 + 4  set and clear terms of a register's next state
-``AO22x1``                         2       4      a 2-input multiplexer, with an inverter on the select
+``AO22x1``                         1       2      a 2-input multiplexer, with an inverter on the select
 ``XOR2xp5``                        1       2      compare and parity
 ``BUFx2`` (LVT)                    2       3      a tap on a critical net, next to its source
-``HB1xp67``                        1       2      a hold delay
+``HB1xp67``                        2       3      a hold delay
 ``TIEHIx1``, ``TIELOx1``           1 + 1   1 + 1  a constant that a metal change sets
 =================================  ======  =====  ====================================================
 
 Twelve groups stand on a grid of six by two over the array band and two in
-each bank channel, one in each macro row's height. That puts every standard
-cell within 24 um of a group. The flow measures this reach on every placed
-cell and stops over 25 um (``MXU_SPARE_REACH``). The sequencer and the
-register block, where status and error logic gathers, get one dense group
-each at the centre of their registers. That makes 22 groups and 632 cells,
-0.9% of the synthesized cells.
+each bank channel, one in each macro row's height. That puts every row
+within 23.9 um of a group's centre in a straight line, 33.8 um in Manhattan
+distance. The flow measures the straight reach on the rows every 2 um and
+stops over 25 um (``MXU_SPARE_REACH``). Two dense groups stand at the centre
+of the register block's registers and at the sequencer's operation register,
+where status and error logic gathers and where a change taps the decoded
+operation. That makes 22 groups, 680 cells and 71.5 um2, 1% of the
+synthesized cells.
 
 Each group has its own ``TIELOx1`` that holds every spare input low. Outputs
 stay open, and every combinational spare and tie is ``dont_touch``, so no
-repair step resizes or removes it. The ``TIEHIx1`` and ``TIELOx1`` spares
-are separate from that tie and have open outputs.
+repair step resizes or removes it. The flow connects the supplies first,
+since ``global_connect`` skips a ``dont_touch`` cell. The ``TIEHIx1`` and
+``TIELOx1`` spares are separate from that tie and have open outputs.
 
-The spare flops take ``clk`` without a clock gate, so they are sinks of an
-ungated register tap from the base on, and a change adds no sink to the tree.
-A gate would need an enable from the logic that the flop later joins, and an
-open clock runs whenever any such logic needs it. The 52 spare flops cost
-about 0.08 mW with their share of the tree buffers, 1.5 uW a mostly idle
-flop as in ``runs/power_breakdown.rst``. Their ``SE`` is on ``scan_en``
-and the stitching puts them on the chains with the other flops, so a change
-that uses them needs no restitching. Their ``D`` is tied low, so they shift
-and capture zeros.
+A group's flops sit behind the group's own clock gate, whose enable is tied
+low, so the flops take no clock power in the base. On an open clock the 52
+flops of a first plan cost 0.26 mW at the tree stage with their tree
+buffers, against 0.6 mW of margin in the 983.04 MHz grade. As a clock gate
+the spare gate joins the clock trunk like the functional gates, and its few
+registers add no long branch to the ungated tap. Its test enable is on the
+scan enable net of the nearest flop, so the flops shift with the chains,
+and the stitching puts them on the chains with the other flops. Their ``D``
+is tied low, so they shift and capture zeros. A change that uses a group's
+flops moves the gate's enable to a spare ``TIEHIx1``, or to an enable of
+its own, so that their clock runs whenever the logic that they join needs
+it. OpenSTA sees no edge through a gate whose enable is held at 1, so the
+flow's own timing leaves such registers out, and the sign-off times them.
 
 The spares count in the fill of every channel and band quarter. A standard
-group takes about 2.7 um2 and a dense one 5.2 um2, so a band quarter with
-three groups gains about 8 um2, 0.24% of its rows, and the northwest quarter
-with the two dense groups about 18 um2.
+group takes about 3.0 um2 and a dense one 5.4 um2, so a band quarter with
+three groups gains about 9 um2, 0.27% of its rows.
 
 The metal revision field ``ID[11:8]`` comes from four ``mxu_revision_bit``
 cells, each a ``TIELOx1`` of its own. A metal change sets a bit by moving
 its net to a spare ``TIEHIx1``. The base reads the field as 0.
+
+Fault register change
+---------------------
+
+A late change adds the ``FAULT`` register and sets the metal revision to 1,
+as the metal change of *MXU interface* describes. It is made in metal alone,
+from the spare cells above, so the RTL, the testbench and the cases of
+release 1.2 stay as they are. The change is the patch ``eco/fault.patch``,
+which ``make eco-source`` applies to a copy of the sources under
+``build/eco/src``. *MXU verification* describes its tests.
+
+For an operation presented in cycle *t*, the sequencer registers
+``event_overrun`` or ``event_illegal`` at edge *t + 1*. By that edge the
+operation register may already hold the next operation, so the sequencer
+also registers ``operation_q[6:0]`` at edge *t + 1*, as ``drop_operation``,
+and passes it to the register block beside the events. At edge *t + 2*
+``STATUS`` sets its flag, and ``FAULT`` loads ``drop_operation``, the rule
+bit from ``event_overrun`` and the illegal bit from ``event_illegal`` if
+``valid`` is clear or a write to ``FAULT`` clears it at that edge. A write
+accepted in cycle *u* clears ``FAULT`` at edge *u + 1*, as it writes any
+other register, whatever its data. Reset takes precedence over both.
+
+==================================  =================  =====  ==============================================
+Register in the flat netlist        Module             Flops  Function
+==================================  =================  =====  ==============================================
+``u_sequencer.drop_operation``      ``mxu_sequencer``  7      Opcode and ``op_data[6:4]`` of the operation
+                                                              that the events of the same edge judge
+``u_regs.u_fault.opcode``           ``mxu_fault``      4      ``FAULT[3:0]``
+``u_regs.u_fault.field``            ``mxu_fault``      3      ``FAULT[6:4]``
+``u_regs.u_fault.rule``             ``mxu_fault``      1      ``FAULT[8]``
+``u_regs.u_fault.illegal``          ``mxu_fault``      1      ``FAULT[9]``
+``u_regs.u_fault.valid``            ``mxu_fault``      1      ``FAULT[15]``
+==================================  =================  =====  ==============================================
+
+``mxu_fault`` holds the ten ``FAULT`` flops and their next-state logic, and
+``mxu_regs`` instantiates it with the clear strobe of a write accepted to
+0x03 and adds 0x03 to its read multiplexer. Every ``FAULT`` flop has the
+synchronous reset. ``drop_operation`` has none, because only an event reads
+it and reset clears both event registers. All 17 flops run on the ungated
+clock, as the spare flops do, so the change adds no clock gate and no sink
+below one.
+
+``ID[8]`` comes from ``mxu_revision_bit_set``, a module of the same shape as
+``mxu_revision_bit`` built on a ``TIEHIx1``. In metal the change moves the net
+of the base's ``TIELOx1`` of bit 8 to a spare ``TIEHIx1``.

@@ -10,34 +10,34 @@ proc um { value } {
 }
 
 # Give each group's mix as master and count
-# A group serves a change of a few gates and two registers. The groups at the
-# sequencer and the register block hold three times the registers, since
-# status and error logic gathers there.
+# A group serves a change of a few gates and three registers. The groups at
+# the register block and at the sequencer's operation register hold twice
+# the registers and more logic, since status and error logic gathers there.
 set standard_mix {
-  SDFHx1_ASAP7_75t_L 2
+  SDFHx1_ASAP7_75t_L 3
   NAND2xp5_ASAP7_75t_R 4
   NOR2xp33_ASAP7_75t_R 4
   INVx1_ASAP7_75t_R 4
   AO21x1_ASAP7_75t_R 2
   OA21x2_ASAP7_75t_R 2
-  AO22x1_ASAP7_75t_R 2
+  AO22x1_ASAP7_75t_R 1
   XOR2xp5_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_L 2
-  HB1xp67_ASAP7_75t_R 1
+  HB1xp67_ASAP7_75t_R 2
   TIEHIx1_ASAP7_75t_R 1
   TIELOx1_ASAP7_75t_R 1
 }
 set dense_mix {
   SDFHx1_ASAP7_75t_L 6
   NAND2xp5_ASAP7_75t_R 6
-  NOR2xp33_ASAP7_75t_R 6
-  INVx1_ASAP7_75t_R 6
+  NOR2xp33_ASAP7_75t_R 8
+  INVx1_ASAP7_75t_R 8
   AO21x1_ASAP7_75t_R 4
   OA21x2_ASAP7_75t_R 4
-  AO22x1_ASAP7_75t_R 4
+  AO22x1_ASAP7_75t_R 2
   XOR2xp5_ASAP7_75t_R 2
   BUFx2_ASAP7_75t_L 3
-  HB1xp67_ASAP7_75t_R 2
+  HB1xp67_ASAP7_75t_R 3
   TIEHIx1_ASAP7_75t_R 1
   TIELOx1_ASAP7_75t_R 1
 }
@@ -88,8 +88,8 @@ foreach channel $channels index [lsearch -all $channels *] {
   }
 }
 
-# Add a dense group at the sequencer's and the register block's registers
-foreach { unit pattern } { sequencer u_sequencer.* register_block u_regs.* } {
+# Add a dense group at the register block and at the operation register
+foreach { unit pattern } { register_block u_regs.* operation_register u_sequencer.operation_q* } {
   set sx 0.0
   set sy 0.0
   set count 0
@@ -110,29 +110,39 @@ foreach { unit pattern } { sequencer u_sequencer.* register_block u_regs.* } {
 }
 
 # Measure the reach from every row to its nearest group
+# The limit holds the straight distance to the group's centre.
 # Rows are sampled every 2 um. Cells stand only on rows, and the measure does
 # not depend on where global placement left them.
 set reach_limit $::env(MXU_SPARE_REACH)
 set worst 0.0
+set worst_manhattan 0.0
 set worst_place ""
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2.0 }]
   for { set x [um [$box xMin]] } { $x <= [um [$box xMax]] } { set x [expr { $x + 2.0 }] } {
     set nearest ""
+    set nearest_manhattan ""
     foreach group $groups {
-      set distance [expr { hypot($x - [lindex $group 1], $y - [lindex $group 2]) }]
+      set dx [expr { abs($x - [lindex $group 1]) }]
+      set dy [expr { abs($y - [lindex $group 2]) }]
+      set distance [expr { hypot($dx, $dy) }]
       if { $nearest eq "" || $distance < $nearest } {
         set nearest $distance
+      }
+      if { $nearest_manhattan eq "" || $dx + $dy < $nearest_manhattan } {
+        set nearest_manhattan [expr { $dx + $dy }]
       }
     }
     if { $nearest > $worst } {
       set worst $nearest
       set worst_place [format "(%.1f, %.1f)" $x $y]
     }
+    set worst_manhattan [expr { max($worst_manhattan, $nearest_manhattan) }]
   }
 }
-puts [format "Spares: every row within %.1f um of a group, farthest at %s" $worst $worst_place]
+puts [format "Spares: every row within %.1f um of a group (%.1f um Manhattan), farthest at %s" \
+  $worst $worst_manhattan $worst_place]
 if { $worst > $reach_limit } {
   utl::error FLW 932 [format "Spares: the row at %s lies %.1f um from the nearest group, over %s um." \
     $worst_place $worst $reach_limit]
@@ -140,11 +150,33 @@ if { $worst > $reach_limit } {
 
 # Create each group as a block of cells about 4 um wide at its place
 # Every input is tied low by the group's own tie cell, outputs stay open and
-# the logic is dont_touch. The flops are left free, since a dont_touch flop
-# stops the tree builder; their clock is clk, so that they are sinks of an
-# ungated register tap, and scan stitching puts them on the chains.
+# the logic is dont_touch. The flops sit behind the group's clock gate, whose
+# enable is tied low, so they take no clock power until a change uses them.
+# The gate's test enable is on the scan enable, so the flops shift with the
+# chains, and a change that uses them moves the enable to a spare tie-high
+# cell or to its own enable. The flops and the gate are left free, since a
+# dont_touch flop stops the tree builder.
 set clock_net [$block findNet clk]
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Return the scan enable net of the scan flop nearest a place
+# The port's own net feeds only its input buffer, and a spare on it would
+# bypass that buffer and the hold repair of the enable's tree.
+proc nearest_scan_enable { x y } {
+  set best ""
+  set net NULL
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr { abs($ix - $x) + abs($iy - $y) }]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+      set net [[$inst findITerm SE] getNet]
+    }
+  }
+  return $net
+}
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set total 0
 set area 0.0
@@ -152,11 +184,22 @@ set report [open $::env(RESULTS_DIR)/spare_cells.txt w]
 puts $report "# group x y cells, then each cell"
 foreach group $groups {
   lassign $group name cx cy mix
+  set scan_enable [nearest_scan_enable [expr { round($cx * $dbu) }] [expr { round($cy * $dbu) }]]
   set hold [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${name}_tie_hold]
   set tie_net [odb::dbNet_create $block spare_${name}_tie]
   [$hold findITerm L] connect $tie_net
-  $hold setDoNotTouch 1
   set cells [list $hold]
+
+  # Gate the group's flops by a clock gate whose enable is tied low
+  set gate [odb::dbInst_create $block [$db findMaster ICGx1_ASAP7_75t_R] spare_${name}_clock_gate]
+  set gated_clock [odb::dbNet_create $block spare_${name}_clock]
+  $gated_clock setSigType CLOCK
+  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm ENA] connect $tie_net
+  [$gate findITerm SE] connect $scan_enable
+  [$gate findITerm GCLK] connect $gated_clock
+  lappend cells $gate
+
   dict for { master_name count } $mix {
     set master [$db findMaster $master_name]
     set kind [string tolower [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master_name {}]]
@@ -168,20 +211,15 @@ foreach group $groups {
           continue
         }
         switch [$mterm getName] {
-          CLK { $iterm connect $clock_net }
+          CLK { $iterm connect $gated_clock }
           SE { $iterm connect $scan_enable }
           SI { }
           default { $iterm connect $tie_net }
         }
       }
-      if { ![string match SDFH* $master_name] } {
-        $inst setDoNotTouch 1
-      }
       lappend cells $inst
     }
   }
-
-  $tie_net setDoNotTouch 1
 
   # Lay the cells out in rows from the group's corner
   set x0 [expr { round(($cx - 2.0) * $dbu) }]
@@ -205,6 +243,19 @@ foreach group $groups {
   incr total [llength $cells]
 }
 close $report
+
+# Connect the supplies, then keep the logic and ties as they are
+# global_connect skips a dont_touch cell, so the supplies come first.
 global_connect
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && ![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { [string match spare_*_tie [$net getName]] } {
+    $net setDoNotTouch 1
+  }
+}
 puts [format "Spares: %d cells in %d groups, %.1f um2, list in %s" $total [llength $groups] $area \
   $::env(RESULTS_DIR)/spare_cells.txt]

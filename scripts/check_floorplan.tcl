@@ -291,45 +291,34 @@ for { set quarter 0 } { $quarter < 4 } { incr quarter } {
     "[format %.1f $x0] to [format %.1f [expr { $x0 + $quarter_width }]] um from the west, [format %.1f $fill]% used, limit [format %.0f $max_fill]%"
 }
 
-# Spare cells: 22 groups, free ones tied low with open outputs
-# A spare whose output is connected, or a spare flop whose D is, is in use
-# and is not judged.
+# Spare cells: 22 groups, each spare powered, free ones tied low
+# A spare is in use once an input other than the clock and scan pins leaves
+# its group's tie net. A free logic spare must be dont_touch with its outputs
+# open.
 set spare_groups [dict create]
 set spare_count 0
 set spare_used 0
 set spare_misses {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![regexp {^spare_(.+)_tie_hold$} $name -> group] } {
-    continue
+  if { [regexp {^spare_(.+)_tie_hold$} $name -> group] } {
+    dict set spare_groups $group 1
   }
-  dict set spare_groups $group 1
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![string match spare_* $name] || [string match *_tie_hold $name] } {
+  if { ![string match spare_* $name] } {
     continue
   }
   incr spare_count
   set master [[$inst getMaster] getName]
-  set used 0
-  if { [string match SDFH* $master] } {
-    set data [[$inst findITerm D] getNet]
-    set used [expr { $data ne "NULL" && ![string match spare_*_tie [$data getName]] }]
-  } else {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        set used 1
-      }
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      lappend spare_misses "$name has no $supply"
     }
   }
-  if { $used } {
-    incr spare_used
-    continue
-  }
-  if { ![string match SDFH* $master] && ![$inst isDoNotTouch] } {
-    lappend spare_misses "$name is not dont_touch"
-  }
+  set used 0
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if { ![$iterm isInputSignal] || $pin in {CLK SE SI} } {
@@ -337,7 +326,22 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     if { $net eq "NULL" || ![string match spare_*_tie [$net getName]] } {
-      lappend spare_misses "$name/$pin is not tied"
+      set used 1
+    }
+  }
+  if { $used } {
+    incr spare_used
+    continue
+  }
+  if { [regexp {^(SDFH|ICG)} $master] } {
+    continue
+  }
+  if { ![$inst isDoNotTouch] } {
+    lappend spare_misses "$name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match *_tie_hold $name] } {
+      lappend spare_misses "$name drives [[$iterm getNet] getName]"
     }
   }
 }

@@ -72,12 +72,19 @@ switch $kind {
     $macro setPlacementStatus $status
     puts "spoil: moved [$macro getName] 1 um east"
 
-    # Free a spare from its tie and from dont_touch
+    # Release a free spare from dont_touch and take a supply off another
     foreach inst [$block getInsts] {
       if { [string match spare_*_nand2_0 [$inst getName]] } {
         $inst setDoNotTouch 0
-        [$inst findITerm A] disconnect
-        puts "spoil: untied and released [$inst getName]"
+        puts "spoil: released [$inst getName] from dont_touch"
+        break
+      }
+    }
+    foreach inst [$block getInsts] {
+      if { [string match spare_*_nor2_0 [$inst getName]] } {
+        $inst setDoNotTouch 0
+        [$inst findITerm VDD] disconnect
+        puts "spoil: disconnected VDD of [$inst getName]"
         break
       }
     }
