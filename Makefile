@@ -132,15 +132,16 @@ $(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
 
 # Continuous integration: generated cases and grade description up to date,
 # model checks, the formal proof and the reciprocal sweep behind two rotation
-# mutants, bench, mutants and coverage, the flow of each grade through
-# placement with its early sign-off, the pins of the two grades, the
-# floorplan and scan checks, the four-state reset run, and the own checks on
-# spoiled inputs. A step waits only for the steps whose files it reads, so
+# mutants, bench, mutants and coverage, the FAULT register change's patched
+# copy with its cases and its bench, mutants and coverage, the flow of each
+# grade through placement with its early sign-off, the pins of the two grades,
+# the floorplan and scan checks, the four-state reset run, and the own checks
+# on spoiled inputs. A step waits only for the steps whose files it reads, so
 # a failed step stops those alone. Each step writes a log of its own under
 # build/ci, which is printed when the step ends.
 CI_LOGS = build/ci
-CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal rsqrt function gating synth xprop place early \
-	synth-1106 place-1106 early-1106 pins floorplan scan negative)
+CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal rsqrt function gating eco-vectors eco-function \
+	synth xprop place early synth-1106 place-1106 early-1106 pins floorplan scan negative)
 
 .PHONY: ci-summary $(CI_STEPS)
 
@@ -157,15 +158,17 @@ ci:
 
 # Thread counts are pinned so that at most 15 threads are busy at once, apart
 # from the few minutes in which the model checks, the formal proof, the
-# reciprocal sweep and the reset run overlap the rest. The two grades' flows take 5 each, beside the
-# function sign-off's 5. The gating bench's spoiled copies take 2 of those 5
-# once the function sign-off ends. Once the blocks are placed, the early
-# sign-offs' 4 and 2, the pin check's 1, the floorplan check's 1, the scan
-# flush's 2 and the checks on spoiled inputs share the machine. The early
-# sign-off audits its two modes side by side only from 4 threads on.
-# The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc runs twice when make has
-# a job slot to spare, so every make that a step starts runs with -j1. The
-# reset run names its netlist, since make xprop leaves out a missing one.
+# reciprocal sweep and the reset run overlap the rest. The two grades' flows
+# take 5 each, beside the function sign-off's 5. The gating bench's spoiled
+# copies take 2 of those 5 once the function sign-off ends, and the FAULT
+# register change's function sign-off the other 3. The patched copy and its
+# cases take one thread for a few seconds. Once the blocks are placed, the
+# early sign-offs' 4 and 2, the pin check's 1, the floorplan check's 1, the
+# scan flush's 2 and the checks on spoiled inputs share the machine. The early
+# sign-off audits its two modes side by side only from 4 threads on. The
+# flow's rule for 1_2_yosys.v and 1_2_yosys.sdc runs twice when make has a job
+# slot to spare, so every make that a step starts runs with -j1. The reset run
+# names its netlist, since make xprop leaves out a missing one.
 ci-vectors: CI_COMMAND = python3 model/make_cases.py && python3 scripts/grade_design.py
 ci-vectors-diff: CI_COMMAND = git diff --exit-code -- tests/cases design_1106.json
 ci-model: CI_COMMAND = python3 model/test_model.py
@@ -173,6 +176,9 @@ ci-formal: CI_COMMAND = $(MAKE) -j1 formal
 ci-rsqrt: CI_COMMAND = scripts/rsqrt_sweep.sh
 ci-function: CI_COMMAND = signoff run signoff/mxu.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci-function
 ci-gating: CI_COMMAND = scripts/gating_negative.sh
+ci-eco-vectors: CI_COMMAND = $(MAKE) -j1 eco-source eco-vectors
+ci-eco-function: CI_COMMAND = signoff run signoff/mxu_eco.toml --only lock,design,bench,mutants,coverage -j 3 \
+	--out build/signoff/ci-eco-function
 ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=5
 ci-xprop: CI_COMMAND = COLUMNS=$(COLUMNS) scripts/xprop.sh $(RESULTS)/1_2_yosys.v
 ci-place: CI_COMMAND = $(MAKE) -j1 place NUM_CORES=5
@@ -191,6 +197,7 @@ ci-negative: CI_COMMAND = $(MAKE) -j1 negative NUM_CORES=1
 # Order the steps by the files they read
 ci-vectors-diff ci-function: ci-vectors
 ci-gating: ci-function
+ci-eco-function: ci-eco-vectors ci-function
 ci-xprop ci-place: ci-synth
 ci-early ci-floorplan ci-scan ci-negative: ci-place
 ci-place-1106: ci-synth-1106
@@ -394,7 +401,14 @@ signoff-base:
 	$(MAKE) route-check FLOW_VARIANT=$(BASE_VARIANT) NUM_CORES=$(SIGNOFF_CORES)
 	scripts/signoff_all.sh $(BASE_VARIANT) $(SIGNOFF_CORES) $(GRADE)
 
-signoff: signoff-base
+signoff: signoff-base signoff-metal
+
+# Make the metal change on the signed-off base and sign it off with the
+# change's own configuration
+.PHONY: signoff-metal
+signoff-metal:
+	$(MAKE) eco-metal NUM_CORES=$(SIGNOFF_CORES)
+	scripts/signoff_all.sh $(METAL_VARIANT) $(SIGNOFF_CORES) $(GRADE) $(METAL_CONFIG)
 
 # Compare the pins of the two grades, name for name and shape for shape. By
 # default the hand-off views are compared. PINS_ODB_983 and PINS_ODB_1106
@@ -506,3 +520,53 @@ eco-vectors:
 	diff -r $(ECO_SOURCE)/tests/cases $(ECO_VECTORS)/tests/cases
 	diff $(ECO_SOURCE)/design_1106.json $(ECO_VECTORS)/design_1106.json
 	@echo "eco-vectors: PASS, the patched cases match the patched model"
+
+
+# Metal-only change
+# The patched RTL is synthesized as the flow synthesizes the base, for the
+# equivalence check. The change's own logic, eco/fault_delta.sv with the
+# patched modules that it uses, is synthesized onto the spare cell types
+# alone, and flow/eco_metal.tcl puts each patch cell on the nearest free
+# spare of its type in a copy of the base's signed-off database. Only the
+# changed nets are then routed, every other wire held, and the router's own
+# recount must find no violation. The flow's final report and GDS steps
+# finish the variant.
+METAL_VARIANT = $(FLOW_VARIANT)_metal
+METAL_RESULTS = $(WORK)/results/asap7/mxu/$(METAL_VARIANT)
+METAL_WORK = build/eco/$(METAL_VARIANT)
+METAL_CONFIG = $(patsubst signoff/%.toml,signoff/%_eco.toml,$(SIGNOFF_CONFIG))
+BASE_RESULTS = $(WORK)/results/asap7/mxu/$(BASE_VARIANT)
+SPARE_TYPES = NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R INVx1_ASAP7_75t_R AO21x1_ASAP7_75t_R \
+	OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2xp5_ASAP7_75t_R BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+ECO_DELTA = $(ECO_SOURCE)/rtl/mxu_fault.sv eco/fault_delta.sv
+
+.PHONY: eco-metal eco-patch
+eco-patch: eco-source
+	mkdir -p $(METAL_WORK)
+	python3 scripts/spare_liberty.py $(METAL_WORK)/spares.lib $(SPARE_TYPES)
+	ECO_DELTA="$(ECO_DELTA)" ECO_DELTA_TOP=mxu_fault_delta ECO_SPARE_LIB=$(METAL_WORK)/spares.lib \
+		ECO_PATCH_NETLIST=$(METAL_WORK)/patch.v yosys -q -c flow/eco_delta_synth.tcl
+	python3 scripts/eco_netlist.py $(METAL_WORK)/patch.v $(METAL_WORK)/patch.tcl
+	ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_PATCH_TCL=$(METAL_WORK)/patch.tcl \
+		ECO_BOUNDARY=eco/fault_boundary.txt ECO_OUT_ODB=$(METAL_WORK)/rewired.odb \
+		ECO_NETS=$(METAL_WORK)/patch_nets.txt ECO_MAP=$(METAL_WORK)/patch_map.txt \
+		openroad -exit -no_init -no_splash -threads 1 flow/eco_metal.tcl > $(METAL_WORK)/eco_metal.log 2>&1 || \
+		{ tail -n 20 $(METAL_WORK)/eco_metal.log; exit 1; }
+	grep -a "^ECO:" $(METAL_WORK)/eco_metal.log
+
+eco-metal: eco-patch
+	$(MAKE) synth FLOW_VARIANT=$(METAL_VARIANT) RTL=$(ECO_SOURCE)/rtl
+	cp $(BASE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/
+	$(MAKE) eco-route ECO_ODB=$(abspath $(METAL_WORK))/rewired.odb ECO_NETS=$(abspath $(METAL_WORK))/patch_nets.txt \
+		ECO_ROUTED_ODB=$(abspath $(METAL_WORK))/routed.odb
+	$(MAKE) route-check FLOW_VARIANT=$(METAL_VARIANT) RECHECK_ODB=$(METAL_WORK)/routed.odb
+	cp $(METAL_WORK)/routed.odb $(METAL_RESULTS)/6_1_fill.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	$(MAKE) report-gds FLOW_VARIANT=$(METAL_VARIANT)
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+
+# Write the final report and the GDS of a variant from its 6_1_fill.odb
+.PHONY: report-gds
+report-gds:
+	$(ORFS) do-6_report do-gds
+

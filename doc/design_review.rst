@@ -23,7 +23,11 @@ in lock step for 70.6 million cycles from random and zero starts, with
 more than 25,000 random resets and 24,000 ``scan_en`` pulses, and found no
 difference at any port once both designs were reset. The second read the
 rounding decode and ran the release 1.1 and the new array cell in lock step
-for 19 million cycles, with no difference.
+for 19 million cycles, with no difference. Rows E1 to E7 come from a review
+of the spare cell plan of release 1.3 before the base's first full run,
+against the first metal change (the ``FAULT`` register) and a later one of
+the same size anywhere in the core. It worked the cases on the placed and
+clock-tree databases of the trial runs ``sp1`` and ``sp1_1106``.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +460,67 @@ for 19 million cycles, with no difference.
      - The line numbers are corrected. The unused bits are left, since the
        runs had started.
      - This review.
+   * - E1
+     - 580 spares had no supply connection, since the script set them
+       ``dont_touch`` before ``global_connect``, which skips such cells
+       (580 ODB-0383 warnings), so the tie nets had unpowered drivers.
+     - high
+     - The supplies are connected first, then ``dont_touch`` is set. The
+       spare check of ``make check-floorplan`` now fails on a spare without
+       ``VDD`` or ``VSS``.
+     - ``make check-floorplan`` of the base, and its spoiled copy in
+       ``make negative`` (a spare without ``VDD``).
+   * - E2
+     - No row had 17 spare flops within 40 um, and the FAULT change needs
+       17 flops, seven at the operation register and ten at the register
+       block. The best assignment of the first plan's flops reached
+       43.1 um. The reach figure was straight-line distance to the nearest
+       group, whatever the group held, 33.8 um in Manhattan distance.
+     - high
+     - A standard group holds three flops and a dense group six, and a dense
+       group stands at the operation register. The specification gives
+       both distances. A change of 17 flops elsewhere still draws on four to
+       six groups within about 40 um.
+     - The ECO's patch report, which lists each patch flop's spare and its
+       distance.
+   * - E3
+     - The sequencer's dense group stood at the centre of all 438 sequencer
+       flops, 36 to 43 um from ``operation_q``. A tap of the operation
+       register at the sequencer group's buffer cost 27.7 ps on the faster
+       grade's worst path, at the nearest buffer 13.9 ps.
+     - high
+     - The dense group stands at the operation register's own centre.
+     - The ECO's timing of both grades.
+   * - E4
+     - The spare flops' ``SE`` pins were on the ``scan_en`` port net ahead
+       of its input buffer, and one was left at -45.9 ps of hold at the
+       slow corner after the tree stage of ``sp1_1106``.
+     - medium
+     - Each group takes the scan enable net of the nearest functional flop.
+     - The tree stage and sign-off hold of the base in both grades.
+   * - E5
+     - The 52 spare flops of the first plan hung on the one ungated tap and
+       were its latest sinks, 348.9 ps against the 350 ps limit at
+       983.04 MHz, and balancing padded 53 branches with 174 buffers.
+     - medium
+     - The spare flops sit behind their group's own clock gate, which joins
+       the trunk like the functional gates.
+     - ``make clock-report`` of the base in both grades.
+   * - E6
+     - On the open clock the spare flops took 0.26 mW at TT with their tree
+       buffers, not 0.08 mW, against 0.6 mW of power margin at
+       983.04 MHz.
+     - medium
+     - Each group's gate has its enable tied low in the base. A change that
+       uses the flops ties it high with a spare ``TIEHIx1``.
+     - The sign-off power check of the base and of the ECO in both grades.
+   * - E7
+     - A rewired spare must leave ``dont_touch``, and any repair after the
+       rewiring could then resize it. The spare check counted groups only
+       by their tie cells, and the specification's group areas were off.
+     - low
+     - The metal ECO runs no repair step and rewires only spares, which
+       ``[frozen]`` of its sign-off holds to no resized cell. The check now
+       judges supplies, ``dont_touch`` and open outputs, and the areas are
+       recomputed.
+     - The ECO's sign-off with ``[frozen]``.

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Sign-off of a routed variant: the sign-off command and the project's own checks
 #
-# Usage: scripts/signoff_all.sh VARIANT [CORES] [GRADE]
-# GRADE is 983 (the default) or 1106. Runs every step even when one fails,
+# Usage: scripts/signoff_all.sh VARIANT [CORES] [GRADE] [CONFIG]
+# GRADE is 983 (the default) or 1106, and CONFIG the sign-off configuration,
+# by default the grade's. Runs every step even when one fails,
 # prints a line for each, and exits non-zero when any step failed. The
 # sign-off command records its figures in runs/signoff.csv.
 
@@ -15,6 +16,7 @@ case $grade in
   1106) config=signoff/mxu_1106.toml ;;
   *) echo "signoff-all: GRADE is 983 or 1106, not $grade"; exit 1 ;;
 esac
+config=${4:-$config}
 results=build/flow/results/asap7/mxu/$variant
 failed=0
 summary=()
@@ -32,6 +34,7 @@ step() {
   fi
 }
 
+echo "signoff-all: $config on $variant"
 step "sign-off command" signoff run $config -D variant=$variant -j $cores --record
 step "floorplan and scan targets" make check-floorplan GRADE=$grade FLOW_VARIANT=$variant CHECK_ODB=$results/6_final.odb
 step "clock insertion delay and skew" make clock-report GRADE=$grade FLOW_VARIANT=$variant CLOCK_ODB=$results/6_final.odb
