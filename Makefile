@@ -556,6 +556,7 @@ eco-patch: eco-source
 
 eco-metal: eco-patch
 	$(MAKE) synth FLOW_VARIANT=$(METAL_VARIANT) RTL=$(ECO_SOURCE)/rtl
+	python3 scripts/eco_compare.py $(BASE_RESULTS)/1_2_yosys.v $(METAL_RESULTS)/1_2_yosys.v $(METAL_WORK)/patch.v
 	cp $(BASE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/
 	$(MAKE) eco-route ECO_ODB=$(abspath $(METAL_WORK))/rewired.odb ECO_NETS=$(abspath $(METAL_WORK))/patch_nets.txt \
 		ECO_ROUTED_ODB=$(abspath $(METAL_WORK))/routed.odb

@@ -9,10 +9,29 @@ read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Tell whether a spare is in use
+# A spare is in use once an input other than its clock and scan pins has left
+# its group's tie net.
+proc spare_in_use { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![string match spare_*_tie [$net getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Name the unit of an instance
 proc unit_of { name master } {
   if { [$master isBlock] } {
     return macro
+  }
+  if { [string match spare_* $name] } {
+    return [expr { [spare_in_use [[ord::get_db_block] findInst $name]] ? "patch" : "spare" }]
   }
   if { [string match hold* $name] } {
     return hold

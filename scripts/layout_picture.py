@@ -3,7 +3,8 @@
 # Run as: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd picture=FILE.png
 # Each unit gets its own colour (see UNITS), and so do hold buffers and clock
 # tree cells. Flat synthesis keeps the unit in the names of registers only, so
-# other logic, buffers and taps are grey.
+# other logic, buffers and taps are grey. Free spare cells and the spares that
+# a metal change uses are drawn 1 um larger than they are, so that they show.
 
 import pya
 
@@ -22,6 +23,8 @@ UNITS = {
     "hold": "#e6007e",
     "clock": "#000080",
     "other": "#c7c7c7",
+    "spare": "#ffd700",
+    "patch": "#00e5ff",
     "core": "#000000",
     "path": "#000000",
 }
@@ -53,6 +56,8 @@ with open(boxes) as handle:
             outline = shape.enlarged(2.0, 2.0)
             top.shapes(layers[unit]).insert(pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1),
                                                        pya.DPoint(x0, y1), pya.DPoint(x0, y0)], 0.4))
+        elif unit in ("spare", "patch"):
+            top.shapes(layers[unit]).insert(shape.enlarged(1.0, 1.0))
         else:
             top.shapes(layers[unit]).insert(shape)
         count += 1
