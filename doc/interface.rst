@@ -265,10 +265,16 @@ Registers
 =======  ===============  ======  ==================================================  =================
 Address  Name             Access  Fields                                              Reset
 =======  ===============  ======  ==================================================  =================
-0x00     ``ID``           R       ``0x4D58_0000 + COLUMNS``                            ``0x4D58_0004``
+0x00     ``ID``           R       ``0x4D58_0000 + COLUMNS``, with the metal            ``0x4D58_0004``,
+                                  revision in ``[11:8]``                               ``0x4D58_0104``
+                                                                                       after the metal
+                                                                                       change
 0x01     ``CONTROL``      RW      ``[4:0] shift``, the rounding shift of ``ROT``       ``0x0000_000A``
 0x02     ``STATUS``       R/W1C   ``[0] overrun``, ``[1] bank_conflict``,              ``0x0000_0000``
                                   ``[2] read_conflict``, ``[3] illegal``
+0x03     ``FAULT``        R/WC    ``[3:0] opcode``, ``[6:4] field``, ``[8] rule``,     ``0x0000_0000``
+                                  ``[9] illegal``, ``[15] valid``, from the metal
+                                  change on
 0x04     ``BANK_MAP0``    RW      ``[4c+3:4c]`` bank of column *c*, set 0              ``0x0000_C840``
 0x05     ``BANK_MAP1``    RW      ``[4c+3:4c]`` bank of column *c*, set 1              ``0x0000_D951``
 0x06     ``TILE_BASE0``   RW      ``[6:0]`` tile base, set 0                           ``0x0000_0000``
@@ -283,6 +289,34 @@ that do not exist read as zero.
 leaves it. When an event sets a bit at the same edge as a write clears it,
 the bit is set. An event is visible in a ``STATUS`` read presented 16 or more
 cycles after the operation that raised it.
+
+Metal change
+~~~~~~~~~~~~
+
+A later change, made in metal alone, adds ``FAULT`` and sets the metal
+revision ``ID[11:8]`` to 1. Before it, ``ID[11:8]`` reads 0 and address 0x03
+is undefined. After it, ``ID`` reads ``0x4D58_0104``.
+
+``FAULT`` records the first operation that was dropped since ``FAULT`` was
+last clear.
+
+=========  ===========  ==============================================================
+Bits       Field        Meaning
+=========  ===========  ==============================================================
+``[3:0]``  ``opcode``   ``op_data[3:0]`` of the dropped operation
+``[6:4]``  ``field``    ``op_data[6:4]`` of the dropped operation
+``[8]``    ``rule``     1 when an issue rule dropped the operation
+``[9]``    ``illegal``  1 when the opcode was reserved or the column does not exist
+``[15]``   ``valid``    1 while the other fields hold a dropped operation
+=========  ===========  ==============================================================
+
+A drop is recorded at the edge at which it sets ``overrun`` or ``illegal`` in
+``STATUS``, so a ``FAULT`` read presented 16 or more cycles after the
+operation sees it. While ``valid`` is set, later drops leave ``FAULT``
+unchanged. A write to ``FAULT`` clears it, whatever the write data, and a
+drop at the same edge as that write is recorded, as in ``STATUS``. A write
+to ``FAULT`` leaves ``STATUS`` unchanged, and a write to ``STATUS`` leaves
+``FAULT`` unchanged. Reset clears ``FAULT``.
 
 A register write takes effect for every operation presented in cycle *t + 1*
 or later, where *t* is the cycle in which the request was accepted, that is

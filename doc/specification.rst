@@ -685,9 +685,8 @@ Register in the flat netlist        Module             Flops  Function
 ``mxu_regs`` instantiates it with the clear strobe of a write accepted to
 0x03 and adds 0x03 to its read multiplexer. Every ``FAULT`` flop has the
 synchronous reset. ``drop_operation`` has none, because only an event reads
-it and reset clears both event registers. All 17 flops run on the ungated
-clock, as the spare flops do, so the change adds no clock gate and no sink
-below one.
+it and reset clears both event registers. All 17 flops are on the ungated
+clock, so the change adds no clock gate to the RTL.
 
 ``ID[8]`` comes from ``mxu_revision_bit_set``, a module of the same shape as
 ``mxu_revision_bit`` built on a ``TIEHIx1``. In metal the change moves the net

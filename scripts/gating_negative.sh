@@ -19,8 +19,10 @@ macro_model=tb/models/fakeregfile_128x64.sv
 misses=0
 mkdir -p "$work"
 
-# The RTL instantiates the kit's clock gate, so take the project's own model
+# The RTL instantiates the kit's clock gate and tie cells, so take the
+# project's own models
 gate_model=tests/scan/ICGx1_ASAP7_75t_R.v
+tie_model=tests/scan/TIELOx1_ASAP7_75t_R.v
 
 # List the RTL files of design.json
 mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
@@ -86,7 +88,7 @@ run_case() {
   done
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --x-initial unique --x-assign unique --top-module mxu_gating_tb --Mdir "$copy/obj" -j 2 -o bench \
-      "$gate_model" "${sources[@]}" "$macro_model" "$probe" "$bench" > "$copy/build.log" 2>&1; then
+      "$gate_model" "$tie_model" "${sources[@]}" "$macro_model" "$probe" "$bench" > "$copy/build.log" 2>&1; then
     echo "gating negative: $name: build failed, see $copy/build.log: MISS"
     misses=$((misses + 1))
     return

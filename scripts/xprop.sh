@@ -64,7 +64,8 @@ else
   # Elaborate with Yosys instead, without the assertions
   echo "xprop: rtl: Icarus refuses the sources, elaborating with Yosys read_slang"
   yosys -q -l "$WORK/rtl_yosys.log" -p "
-    read_liberty -lib $LIBERTY/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $LIBERTY/fakeregfile_128x64.lib
+    read_liberty -lib $LIBERTY/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $LIBERTY/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
+    read_liberty -lib $LIBERTY/fakeregfile_128x64.lib
     read_slang -G COLUMNS=$COLUMNS --top mxu ${RTL_FILES[*]}
     hierarchy -top mxu
     chformal -remove

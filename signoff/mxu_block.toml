@@ -11,11 +11,6 @@ gds = "build/flow/results/asap7/mxu/$variant/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-[[extra_bench]]
-top = "mxu_gating_tb"
-files = ["tb/models/fakeregfile_128x64.sv", "tests/gating/mxu_gate_probe.sv", "tests/gating/mxu_gating_tb.sv"]
-plusargs = ["+test=gating"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

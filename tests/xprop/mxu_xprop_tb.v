@@ -15,7 +15,10 @@ module mxu_xprop_tb;
   localparam TAIL_CYCLES = 12;
   localparam PRINT_LIMIT = 20;
 
+  // The metal revision, ID[11:8], is 0 in the base and 1 after the metal
+  // change, so the check leaves it out but still wants it known.
   localparam [31:0] IDENTITY = 32'h4D58_0000 + COLUMNS;
+  localparam [31:0] REVISION_MASK = 32'h0000_0F00;
   localparam [5:0] ADDRESS_ID = 6'h00;
   localparam [3:0] OPCODE_READ = 4'd4;
   localparam [6:0] READ_WORD = 7'd5;
@@ -144,7 +147,7 @@ module mxu_xprop_tb;
 
         // Check the acknowledge of the ID read
         if (k == request_cycle + ACK_LATENCY) begin
-          if (reg_ack === 1'b1 && reg_rdata === IDENTITY) begin
+          if (reg_ack === 1'b1 && (reg_rdata & ~REVISION_MASK) === IDENTITY && ^reg_rdata[11:8] !== 1'bx) begin
             $display("cycle %0d: reg_ack 1, reg_rdata %h, two cycles after the request", k, reg_rdata);
           end else begin
             fail("ID read not acknowledged with the ID value");

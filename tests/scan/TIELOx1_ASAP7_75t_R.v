@@ -1,0 +1,9 @@
+// Tie-low cell TIELOx1_ASAP7_75t_R for zero-delay simulation
+
+module TIELOx1_ASAP7_75t_R (
+  output L
+);
+
+  assign L = 1'b0;
+
+endmodule
