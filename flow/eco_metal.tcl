@@ -323,6 +323,36 @@ foreach cell $patch_cells {
   }
 }
 
+# Delay the D pins named in ECO_HOLD_DELAYS by a spare hold cell each
+# The names are the patch netlist's registers. Each takes the free HB1xp67 nearest
+# its spare flop in series with its D pin.
+set delayed 0
+if { [info exists ::env(ECO_HOLD_DELAYS)] } {
+  foreach register $::env(ECO_HOLD_DELAYS) {
+    set name ""
+    dict for { key spare } $chosen {
+      if { $key eq $register || [string first "$register\$" $key] == 0 } {
+        set name $key
+      }
+    }
+    if { $name eq "" } {
+      utl::error FLW 944 "ECO: no patch flop $register to delay."
+    }
+    set flop [dict get $chosen $name]
+    lassign [inst_centre $flop] x y
+    set delay [take_spare HB1xp67_ASAP7_75t_R $x $y]
+    set data [[$flop findITerm D] getNet]
+    set delayed_net [odb::dbNet_create $block "eco_fault_delay_$delayed"]
+    reconnect [$delay findITerm A] $data
+    reconnect [$delay findITerm Y] $delayed_net
+    reconnect [$flop findITerm D] $delayed_net
+    $delay setDoNotTouch 1
+    dict set chosen "${register}_hold_delay" $delay
+    incr delayed
+  }
+}
+puts "ECO: $delayed hold delay cells"
+
 # Hand the changed D pins to the patch
 dict for { port iterm } $d_outputs {
   reconnect $iterm [dict get $base_net [dict get $net_of_port $port]]
