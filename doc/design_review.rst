@@ -477,10 +477,12 @@ clock-tree databases of the trial runs ``sp1`` and ``sp1_1106``.
        43.1 um. The reach figure was straight-line distance to the nearest
        group, whatever the group held, 33.8 um in Manhattan distance.
      - high
-     - A standard group holds three flops and a dense group six, and a dense
-       group stands at the operation register. The specification gives
-       both distances. A change of 17 flops elsewhere still draws on four to
-       six groups within about 40 um.
+     - A dense group of six flops stands at the operation register and one
+       at the register block. The specification gives both distances. A
+       standard group keeps two flops, for the power of the open clock
+       (row E6), so a change of 17 flops away from those two places draws
+       on groups up to about 100 um away. This stays a known limit of the
+       plan.
      - The ECO's patch report, which lists each patch flop's spare and its
        distance.
    * - E3
@@ -503,16 +505,18 @@ clock-tree databases of the trial runs ``sp1`` and ``sp1_1106``.
        were its latest sinks, 348.9 ps against the 350 ps limit at
        983.04 MHz, and balancing padded 53 branches with 174 buffers.
      - medium
-     - The spare flops sit behind their group's own clock gate, which joins
-       the trunk like the functional gates.
+     - The spare flops get taps of their own, one BUFx24 for about 16
+       flops by place. Clock gates for them were tried and dropped (row E6).
      - ``make clock-report`` of the base in both grades.
    * - E6
      - On the open clock the spare flops took 0.26 mW at TT with their tree
        buffers, not 0.08 mW, against 0.6 mW of power margin at
        983.04 MHz.
      - medium
-     - Each group's gate has its enable tied low in the base. A change that
-       uses the flops ties it high with a spare ``TIEHIx1``.
+     - Accepted. A gate per group with its enable tied low left the spare
+       flops clocked in no mode of the sign-off, whose early run then found
+       56 scan inputs unconstrained, and the tree stage crashed in both
+       grades. The open clock stays, with two flops a standard group.
      - The sign-off power check of the base and of the ECO in both grades.
    * - E7
      - A rewired spare must leave ``dont_touch``, and any repair after the

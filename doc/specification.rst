@@ -598,8 +598,7 @@ query. A group is a block of cells about 4 um wide.
 =================================  ======  =====  ====================================================
 Spare                              Group   Dense  Serves
 =================================  ======  =====  ====================================================
-``SDFHx1`` (LVT scan flop)         3       6      a new register, already on a clock and a chain
-``ICGx1``                          1       1      the clock gate of the group's flops
+``SDFHx1`` (LVT scan flop)         2       6      a new register, already on the clock and a chain
 ``NAND2xp5``, ``NOR2xp33``         4 + 4   6 + 8  any logic, with inverters
 ``INVx1``                          4       8      inversion, and the scan flops' inverted output
 ``AO21x1``, ``OA21x2``             2 + 2   4 + 4  set and clear terms of a register's next state
@@ -617,8 +616,8 @@ distance. The flow measures the straight reach on the rows every 2 um and
 stops over 25 um (``MXU_SPARE_REACH``). Two dense groups stand at the centre
 of the register block's registers and at the sequencer's operation register,
 where status and error logic gathers and where a change taps the decoded
-operation. That makes 22 groups, 680 cells and 71.5 um2, 1% of the
-synthesized cells.
+operation. That makes 22 groups, 638 cells, 52 of them flops, and
+58.4 um2, 0.9% of the synthesized cells.
 
 Each group has its own ``TIELOx1`` that holds every spare input low. Outputs
 stay open, and every combinational spare and tie is ``dont_touch``, so no
@@ -626,23 +625,27 @@ repair step resizes or removes it. The flow connects the supplies first,
 since ``global_connect`` skips a ``dont_touch`` cell. The ``TIEHIx1`` and
 ``TIELOx1`` spares are separate from that tie and have open outputs.
 
-A group's flops sit behind the group's own clock gate, whose enable is tied
-low, so the flops take no clock power in the base. On an open clock the 52
-flops of a first plan cost 0.26 mW at the tree stage with their tree
-buffers, against 0.6 mW of margin in the 983.04 MHz grade. As a clock gate
-the spare gate joins the clock trunk like the functional gates, and its few
-registers add no long branch to the ungated tap. Its test enable is on the
-scan enable net of the nearest flop, so the flops shift with the chains,
-and the stitching puts them on the chains with the other flops. Their ``D``
-is tied low, so they shift and capture zeros. A change that uses a group's
-flops moves the gate's enable to a spare ``TIEHIx1``, or to an enable of
-its own, so that their clock runs whenever the logic that they join needs
-it. OpenSTA sees no edge through a gate whose enable is held at 1, so the
-flow's own timing leaves such registers out, and the sign-off times them.
+The spare flops take ``clk`` without a clock gate, so they are sinks of the
+tree from the base on, a change adds no sink, and their clock runs whenever
+the logic that they join needs it. A gate per group with its enable tied low
+was tried and dropped: in the functional mode its test enable is held at 0
+too, and in the shift mode OpenSTA passes no edge through a gate whose test
+enable is held at 1, so the spare flops were clocked in no mode and the
+sign-off found the scan inputs after them unconstrained. The tree stage of
+that run also stopped with a crash in both grades. The clock trunk drives
+the spare flops from taps of their own, one BUFx24 for about 16 flops by
+place, because on the functional registers' tap they were its latest sinks,
+1 ps inside the insertion limit at the tree stage. The open clock costs about
+0.26 mW at the typical corner with the spare taps' trees, measured at the
+tree stage of a trial with 52 spare flops, against 0.6 mW of margin in the
+983.04 MHz grade. Their ``SE`` is on the scan enable net of the nearest
+flop, and the stitching puts them on the chains with the other flops, so a
+change that uses them needs no restitching. Their ``D`` is tied low, so they
+shift and capture zeros.
 
 The spares count in the fill of every channel and band quarter. A standard
-group takes about 3.0 um2 and a dense one 5.4 um2, so a band quarter with
-three groups gains about 9 um2, 0.27% of its rows.
+group takes about 2.4 um2 and a dense one 5.2 um2, so a band quarter with
+three groups gains about 7 um2, 0.21% of its rows.
 
 The metal revision field ``ID[11:8]`` comes from four ``mxu_revision_bit``
 cells, each a ``TIELOx1`` of its own. A metal change sets a bit by moving

@@ -68,7 +68,7 @@ foreach cell [get_cells *] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set input [cell_pin $cell CLK]
     set output [cell_pin $cell GCLK]
-  } elseif { [string match clk_register_tap_* [$inst getName]] } {
+  } elseif { [regexp {^clk_(register|spare)_tap_} [$inst getName]] } {
     set input [cell_pin $cell A]
     set output [cell_pin $cell Y]
   } else {

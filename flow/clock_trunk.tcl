@@ -142,15 +142,20 @@ puts "Clock trunk: $copies clock gate copies added"
 # Split the clock's loads
 set gate_items {}
 set register_items {}
+set spare_items {}
 foreach pin [net_load_pins clk] {
   set item [list $pin {*}[pin_location $pin]]
-  if { [string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]] } {
+  set load [[sta::sta_to_db_pin $pin] getInst]
+  if { [string match ICG* [[$load getMaster] getName]] } {
     lappend gate_items $item
+  } elseif { [string match spare_* [$load getName]] } {
+    lappend spare_items $item
   } else {
     lappend register_items $item
   }
 }
-puts "Clock trunk: [llength $gate_items] clock gates and [llength $register_items] registers on clk"
+puts "Clock trunk: [llength $gate_items] clock gates, [llength $register_items] registers and\
+  [llength $spare_items] spare flops on clk"
 
 # Drive each group of about five clock gates from a tap buffer at its centre
 set gate_groups [group_by_place $gate_items [expr { int(ceil([llength $gate_items] / 5.0)) }]]
@@ -172,6 +177,19 @@ foreach group $register_groups index [lsearch -all $register_groups *] {
   lappend tree_nets [insert_trunk_buffer clk [lmap item $group { lindex $item 0 }] $center \
     clk_register_tap_$index BUFx24_ASAP7_75t_SL]
   puts [format "Clock trunk: register tap %d at (%.1f, %.1f) drives %d registers" \
+    $index {*}$center [llength $group]]
+}
+
+# Drive the spare flops from taps of their own, one for about 16 by place
+# The spares stand in groups all over the core. On the functional
+# registers' tap they were its latest sinks, 1 ps inside the insertion
+# limit at the tree stage.
+set spare_groups [group_by_place $spare_items [expr { int(ceil([llength $spare_items] / 16.0)) }]]
+foreach group $spare_groups index [lsearch -all $spare_groups *] {
+  set center [centroid [lmap item $group { lrange $item 1 2 }]]
+  lappend tree_nets [insert_trunk_buffer clk [lmap item $group { lindex $item 0 }] $center \
+    clk_spare_tap_$index BUFx24_ASAP7_75t_SL]
+  puts [format "Clock trunk: spare tap %d at (%.1f, %.1f) drives %d spare flops" \
     $index {*}$center [llength $group]]
 }
 

@@ -141,7 +141,7 @@ puts "ECO: $passed output bits pass the base through, [dict size $d_outputs] cha
 set free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![string match spare_* $name] || [string match *_tie_hold $name] || [string match *_clock_gate $name] } {
+  if { ![string match spare_* $name] || [string match *_tie_hold $name] } {
     continue
   }
   set used 0
@@ -324,8 +324,8 @@ foreach cell $patch_cells {
 }
 
 # Delay the D pins named in ECO_HOLD_DELAYS by a spare hold cell each
-# The names are the patch netlist's registers. Each takes the free HB1xp67 nearest
-# its spare flop in series with its D pin.
+# The names are the patch netlist's registers. Each takes the free HB1xp67
+# nearest its spare flop in series with its D pin.
 set delayed 0
 if { [info exists ::env(ECO_HOLD_DELAYS)] } {
   foreach register $::env(ECO_HOLD_DELAYS) {
@@ -358,24 +358,6 @@ dict for { port iterm } $d_outputs {
   reconnect $iterm [dict get $base_net [dict get $net_of_port $port]]
 }
 
-# Run the clock of every group whose flops the patch uses
-# The group's clock gate takes a spare tie-high cell on its enable.
-set gates [dict create]
-dict for { name spare } $chosen {
-  if { [string match SDFH* [[$spare getMaster] getName]] } {
-    regexp {^spare_(.+)_sdfh_[0-9]+$} [$spare getName] -> group
-    dict set gates $group 1
-  }
-}
-proc tie_high_net { x y label } {
-  set tie [take_spare TIEHIx1_ASAP7_75t_R $x $y]
-  set net [odb::dbNet_create [ord::get_db_block] "eco_fault_$label"]
-  reconnect [$tie findITerm H] $net
-  $tie setDoNotTouch 1
-  dict set ::chosen $label $tie
-  return $net
-}
-
 # Set the metal revision bits
 foreach entry $revision_ties {
   lassign $entry port object
@@ -389,13 +371,6 @@ foreach entry $revision_ties {
   dict set chosen $port $high
   puts "ECO: $port moves from [$tie getName] to [$high getName]"
 }
-dict for { group on } $gates {
-  set gate [$block findInst spare_${group}_clock_gate]
-  lassign [inst_centre $gate] x y
-  reconnect [$gate findITerm ENA] [tie_high_net $x $y ${group}_clock_enable]
-  puts "ECO: clock gate of group $group enabled"
-}
-
 # Write the changed nets and the map
 set nets_file [open $::env(ECO_NETS) w]
 foreach net [lsort [dict keys $changed_nets]] {

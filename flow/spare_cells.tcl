@@ -10,11 +10,12 @@ proc um { value } {
 }
 
 # Give each group's mix as master and count
-# A group serves a change of a few gates and three registers. The groups at
-# the register block and at the sequencer's operation register hold twice
-# the registers and more logic, since status and error logic gathers there.
+# A group serves a change of a few gates and two registers. The groups at
+# the register block and at the sequencer's operation register hold three
+# times the registers and more logic, since status and error logic gathers
+# there.
 set standard_mix {
-  SDFHx1_ASAP7_75t_L 3
+  SDFHx1_ASAP7_75t_L 2
   NAND2xp5_ASAP7_75t_R 4
   NOR2xp33_ASAP7_75t_R 4
   INVx1_ASAP7_75t_R 4
@@ -150,12 +151,11 @@ if { $worst > $reach_limit } {
 
 # Create each group as a block of cells about 4 um wide at its place
 # Every input is tied low by the group's own tie cell, outputs stay open and
-# the logic is dont_touch. The flops sit behind the group's clock gate, whose
-# enable is tied low, so they take no clock power until a change uses them.
-# The gate's test enable is on the scan enable, so the flops shift with the
-# chains, and a change that uses them moves the enable to a spare tie-high
-# cell or to its own enable. The flops and the gate are left free, since a
-# dont_touch flop stops the tree builder.
+# the logic is dont_touch. The flops take clk itself, so that a change adds
+# no sink to the tree and their clock always runs. A clock gate with its
+# enable tied low left them unclocked in the sign-off's timing of both modes,
+# and their chain successors' scan inputs unconstrained. The flops are left
+# free, since a dont_touch flop stops the tree builder.
 set clock_net [$block findNet clk]
 
 # Return the scan enable net of the scan flop nearest a place
@@ -190,16 +190,6 @@ foreach group $groups {
   [$hold findITerm L] connect $tie_net
   set cells [list $hold]
 
-  # Gate the group's flops by a clock gate whose enable is tied low
-  set gate [odb::dbInst_create $block [$db findMaster ICGx1_ASAP7_75t_R] spare_${name}_clock_gate]
-  set gated_clock [odb::dbNet_create $block spare_${name}_clock]
-  $gated_clock setSigType CLOCK
-  [$gate findITerm CLK] connect $clock_net
-  [$gate findITerm ENA] connect $tie_net
-  [$gate findITerm SE] connect $scan_enable
-  [$gate findITerm GCLK] connect $gated_clock
-  lappend cells $gate
-
   dict for { master_name count } $mix {
     set master [$db findMaster $master_name]
     set kind [string tolower [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master_name {}]]
@@ -211,7 +201,7 @@ foreach group $groups {
           continue
         }
         switch [$mterm getName] {
-          CLK { $iterm connect $gated_clock }
+          CLK { $iterm connect $clock_net }
           SE { $iterm connect $scan_enable }
           SI { }
           default { $iterm connect $tie_net }
@@ -248,7 +238,7 @@ close $report
 # global_connect skips a dont_touch cell, so the supplies come first.
 global_connect
 foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] && ![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] } {
+  if { [string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]] } {
     $inst setDoNotTouch 1
   }
 }

@@ -333,7 +333,7 @@ foreach inst [$block getInsts] {
     incr spare_used
     continue
   }
-  if { [regexp {^(SDFH|ICG)} $master] } {
+  if { [string match SDFH* $master] } {
     continue
   }
   if { ![$inst isDoNotTouch] } {
