@@ -313,7 +313,8 @@ speed-classes:
 		RUN_SCRIPT=$(CURDIR)/scripts/speed_classes.tcl \
 		RUN_LOG_NAME_STEM=speed_classes \
 		CLASSES_ODB=$(abspath $(CLASSES_ODB)) \
-		CLASSES_OUT=$(abspath $(CLASSES_OUT))
+		CLASSES_OUT=$(abspath $(CLASSES_OUT)) \
+		CLASSES_SPEF=$(if $(CLASSES_SPEF),$(abspath $(CLASSES_SPEF)))
 
 # Fill of each channel and band quarter by cell class, and the hold buffers' loads
 FILL_ODB ?= $(RESULTS)/4_cts.odb
@@ -475,6 +476,24 @@ route-check: route-recheck
 	fi; \
 	echo "route-check: no violation in $(RECHECK_ODB)"
 
+# Route only the listed nets of a rewired database and hold every other wire
+# (flow/eco_route.tcl). ECO_ODB is the rewired database and ECO_NETS lists
+# the nets whose connections changed, one a line. ECO_ROUTE_WORK keeps the
+# stage's DEFs and logs.
+ECO_ROUTED_ODB ?= $(RESULTS)/eco_routed.odb
+ECO_ROUTE_WORK ?= $(basename $(ECO_ROUTED_ODB))_work
+
+.PHONY: eco-route
+eco-route:
+	@test -n "$(ECO_ODB)" -a -n "$(ECO_NETS)" || { echo "eco-route: set ECO_ODB and ECO_NETS"; exit 1; }
+	$(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+		RUN_LOG_NAME_STEM=eco_route \
+		ECO_ODB=$(abspath $(ECO_ODB)) \
+		ECO_NETS=$(abspath $(ECO_NETS)) \
+		ECO_ROUTED_ODB=$(abspath $(ECO_ROUTED_ODB)) \
+		ECO_ROUTE_WORK=$(abspath $(ECO_ROUTE_WORK))
+
 # FAULT register and metal revision 1, a change that is later made in metal
 # alone. The frozen sources stay as they are, and eco/fault.patch applies to
 # a copy of them under build/eco/src.
@@ -549,7 +568,7 @@ eco-patch: eco-source
 	python3 scripts/eco_netlist.py $(METAL_WORK)/patch.v $(METAL_WORK)/patch.tcl
 	ECO_BASE_ODB=$(BASE_RESULTS)/6_final.odb ECO_PATCH_TCL=$(METAL_WORK)/patch.tcl \
 		ECO_BOUNDARY=eco/fault_boundary.txt ECO_OUT_ODB=$(METAL_WORK)/rewired.odb \
-		ECO_NETS=$(METAL_WORK)/patch_nets.txt ECO_MAP=$(METAL_WORK)/patch_map.txt \
+		ECO_NETS=$(METAL_WORK)/patch_nets.txt ECO_MAP=$(METAL_WORK)/patch_map.txt ECO_HOLD_DELAYS='$(ECO_HOLD_DELAYS)' \
 		openroad -exit -no_init -no_splash -threads 1 flow/eco_metal.tcl > $(METAL_WORK)/eco_metal.log 2>&1 || \
 		{ tail -n 20 $(METAL_WORK)/eco_metal.log; exit 1; }
 	grep -a "^ECO:" $(METAL_WORK)/eco_metal.log

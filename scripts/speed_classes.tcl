@@ -1,7 +1,8 @@
 # Setup slack at the slow corner by unit and path class
 #
-# Run through the flow's environment with CLASSES_ODB naming a placed or
-# clock-tree database; its SDC lies beside it. Writes one line per endpoint
+# Run through the flow's environment with CLASSES_ODB naming a placed,
+# clock-tree or routed database; its SDC lies beside it. CLASSES_SPEF, when
+# set, gives the slow corner's extracted parasitics. Writes one line per endpoint
 # to CLASSES_OUT (class, slack, startpoint, endpoint), then prints for each
 # class its endpoints, those below 0 and below -50 ps, and the worst path
 # split into clock, SRAM, cell and wire delay.
@@ -11,7 +12,14 @@ set odb_file $::env(CLASSES_ODB)
 load_design [file tail $odb_file] [file rootname [file tail $odb_file]].sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Take the slow corner's extracted parasitics where they are given
+if { [info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne "" } {
+  puts "classes: reading $::env(CLASSES_SPEF)"
+  read_spef -corner slow $::env(CLASSES_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set scene [sta::find_scene slow]
 
 # Name the class of a path from its startpoint and endpoint
@@ -20,6 +28,9 @@ proc path_class { start end } {
   set to_port [expr { [string first / $end] < 0 }]
   if { [regexp {scan_(in|en)} $start] || [regexp {/(SI|SE)$} $end] || [regexp {^scan_out} $end] } {
     return scan
+  }
+  if { [regexp {^spare_} $end] } {
+    return metal_change
   }
   if { [regexp {\.(gate|gate_copy[0-9]+)/ENA$} $end] || [regexp {/ENA$} $end] } {
     return clock_gate_enable
