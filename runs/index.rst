@@ -92,6 +92,10 @@ release11   7a12a5a   GDS, two ECO        +26.6      0            +9.3    none  
                       rounds, sign-off
 release11f  7a12a5a   global route        -4.3       -24.6        +9.3    none       n/a    8,780.7      ``signoff_release11.rst``
 release11f  7a12a5a   GDS, two ECO        +10.7      0            +10.3   none       0      8,780.7      ``signoff_release11.rst``
+sp1         9a3c0d1   clock tree          +0.1       0            +8.8    n/a        n/a    8,974.1      ``spare_base.rst``
+sp1f        9a3c0d1   clock tree          -23.7      -279.9       -45.9   n/a        n/a    8,974.1      ``spare_base.rst``
+b13         918f900   placement           +2.2       0            n/a     n/a        n/a    8,770.9      ``spare_base.rst``
+b13f        918f900   placement           -2.2       -4.0         n/a     n/a        n/a    8,770.9      ``spare_base.rst``
                       rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
@@ -107,7 +111,9 @@ constraints. ``sg1`` had the bank select change alone, and ``sg3`` and
 of ``be9c82f``. ``release10f`` is the 1,105.92 MHz grade of run
 ``release10`` (variant ``release10_1106``), whose last row is the ECO of
 ``cc02855`` on its routed database. ``release11f`` is the 1,105.92 MHz
-grade of run ``release11`` (variant ``release11_1106``). Their slack comes from the flow's own constraints, which
+grade of run ``release11`` (variant ``release11_1106``). ``sp1f`` and
+``b13f`` are the 1,105.92 MHz grades of ``sp1`` and ``b13``. The tree stage
+of ``b13`` crashed in both grades. Their slack comes from the flow's own constraints, which
 leave ``scan_en`` free. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and
