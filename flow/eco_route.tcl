@@ -1,0 +1,222 @@
+# Route the nets of a metal-only ECO and keep every other wire
+#
+# Run as: openroad -exit -no_init -threads N flow/eco_route.tcl, or through
+# make eco-route. Inputs come from the environment.
+#
+#   ECO_ODB         rewired database, cells in place, patch nets unwired or stale
+#   ECO_NETS        patch nets, one database net name a line
+#   ECO_ROUTED_ODB  database to write
+#   ECO_ROUTE_WORK  folder for the DEFs and logs (default ECO_ROUTED_ODB's
+#                   name with _work)
+#
+# The flow's TECH_LEF, SC_LEF, ADDITIONAL_LEFS, FASTROUTE_TCL and routing
+# layers must be set as well. The stage holds every other net as special
+# wiring in a scratch session read from DEF, routes the patch nets there,
+# copies their wires into the rewired database and checks that no other
+# net changed. It writes ECO_ROUTED_ODB only when every check passes.
+
+set start_time [clock seconds]
+set script_dir [file dirname [file normalize [info script]]]
+set eco_def [file join [file dirname $script_dir] scripts eco_def.py]
+set routed_odb [file normalize $::env(ECO_ROUTED_ODB)]
+if { [info exists ::env(ECO_ROUTE_WORK)] && $::env(ECO_ROUTE_WORK) ne "" } {
+  set work [file normalize $::env(ECO_ROUTE_WORK)]
+} else {
+  set work [file rootname $routed_odb]_work
+}
+file mkdir $work
+set threads [ord::thread_count]
+
+# Report the elapsed time with each step
+proc step { message } {
+  set seconds [expr { [clock seconds] - $::start_time }]
+  puts [format "eco-route: %d:%02d %s" [expr { $seconds / 60 }] [expr { $seconds % 60 }] $message]
+}
+
+# Run a program, echo its output into the log and stop if it fails
+proc run_logged { log args } {
+  exec {*}$args |& tee $log >@ stdout 2>@ stderr
+}
+
+step "reading $::env(ECO_ODB)"
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Check the list against the database
+set nets_file [file normalize $::env(ECO_NETS)]
+set patch_names {}
+set stream [open $nets_file]
+foreach line [split [read $stream] "\n"] {
+  set name [string trim $line]
+  if { $name eq "" || [string index $name 0] eq "#" } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    error "eco-route: net $name of $nets_file is not in the database"
+  }
+  if { [$net isSpecial] } {
+    error "eco-route: net $name of $nets_file is a special net"
+  }
+  lappend patch_names $name
+}
+close $stream
+if { [llength $patch_names] == 0 } {
+  error "eco-route: $nets_file lists no nets"
+}
+step "[llength $patch_names] patch nets listed"
+
+# Write the widths, rule spacings and via layers for the DEF work
+set stream [open $work/rules.txt w]
+foreach layer [$tech getLayers] {
+  if { [$layer getType] eq "ROUTING" } {
+    puts $stream "layer [$layer getName] [$layer getWidth] [$layer getSpacing]"
+  }
+}
+foreach rule [concat [$tech getNonDefaultRules] [$block getNonDefaultRules]] {
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if { [$layer getType] eq "ROUTING" && $layer_rule ne "NULL" } {
+      puts $stream "rule [$rule getName] [$layer getName] [$layer_rule getWidth]\
+        [$layer_rule getSpacing]"
+    }
+  }
+}
+foreach via [concat [$tech getVias] [$block getVias]] {
+  puts $stream "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+}
+close $stream
+
+# Build the scratch DEF
+write_def $work/input.def
+step "wrote $work/input.def"
+run_logged $work/hold.log python3 $eco_def hold $work/input.def $nets_file \
+  $work/rules.txt $work/scratch.def
+
+# Route the patch nets in a scratch session
+# Read from the .odb, the held nets crash the router. Read from DEF, they
+# come in as special nets, which the router neither moves nor rips up.
+step "routing in a scratch session, log in $work/scratch.log"
+file delete -force $work/routed.def $work/scratch_drc.rpt
+set ::env(ECO_SCRATCH_DEF) $work/scratch.def
+set ::env(ECO_SCRATCH_ROUTED_DEF) $work/routed.def
+set ::env(ECO_SCRATCH_DRC) $work/scratch_drc.rpt
+run_logged $work/scratch.log openroad -exit -no_init -no_splash -threads $threads \
+  [file join $script_dir eco_route_scratch.tcl]
+
+# Stop on any violation left by the router
+set stream [open $work/scratch.log]
+set log [read $stream]
+close $stream
+set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+if { [llength $counts] == 0 } {
+  error "eco-route: the scratch log gives no count of violations"
+}
+set violations [lindex $counts end]
+step "router left $violations violations"
+if { $violations != 0 } {
+  error "eco-route: $violations violations remain, markers in $work/scratch_drc.rpt"
+}
+
+# Copy the patch nets' wiring into the rewired database
+run_logged $work/wires.log python3 $eco_def wires $work/routed.def $nets_file $work/wires.txt
+set encoder [odb::new_dbWireEncoder]
+set net "NULL"
+set added_vias 0
+set stream [open $work/wires.txt]
+foreach line [split [read $stream] "\n"] {
+  set fields [split $line]
+  switch -- [lindex $fields 0] {
+    blockvia {
+      set via [$block findVia [lindex $fields 1]]
+      set new_via [expr { $via eq "NULL" }]
+      if { $new_via } {
+        set via [odb::dbVia_create $block [lindex $fields 1]]
+        incr added_vias
+      }
+    }
+    box {
+      if { $new_via } {
+        lassign [lrange $fields 3 6] x1 y1 x2 y2
+        odb::dbBox_create $via [$tech findLayer [lindex $fields 2]] $x1 $y1 $x2 $y2
+      }
+    }
+    net {
+      if { $net ne "NULL" } {
+        $encoder end
+      }
+      set net [$block findNet [lindex $fields 1]]
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      $encoder begin [odb::dbWire_create $net]
+    }
+    path {
+      set layer [$tech findLayer [lindex $fields 1]]
+      if { [lindex $fields 2] eq "-" } {
+        $encoder newPath $layer ROUTED
+      } else {
+        set rule [$block findNonDefaultRule [lindex $fields 2]]
+        if { $rule eq "NULL" } {
+          set rule [$tech findNonDefaultRule [lindex $fields 2]]
+        }
+        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+      }
+    }
+    point {
+      $encoder addPoint {*}[lrange $fields 1 end]
+    }
+    via {
+      set name [lindex $fields 1]
+      set tech_via [$tech findVia $name]
+      if { $tech_via ne "NULL" } {
+        $encoder addTechVia $tech_via
+      } else {
+        $encoder addVia [$block findVia $name]
+      }
+    }
+    rect {
+      $encoder addRect {*}[lrange $fields 1 end]
+    }
+    "" {
+    }
+    default {
+      error "eco-route: cannot read '$line' in $work/wires.txt"
+    }
+  }
+}
+close $stream
+if { $net ne "NULL" } {
+  $encoder end
+}
+step "wiring of [llength $patch_names] nets copied, $added_vias vias added"
+
+# Compare every net with the input
+# Only the listed nets may differ, each of them must, and their wiring must
+# equal the scratch session's.
+write_def $work/output.def
+run_logged $work/compare.log python3 $eco_def compare $work/input.def $work/output.def \
+  $nets_file $work/routed.def
+set stream [open $work/compare.log]
+set log [read $stream]
+close $stream
+if { ![regexp {(\d+) rerouted, (\d+) listed} $log -> rerouted listed] } {
+  error "eco-route: the comparison gives no count of rerouted nets"
+}
+if { $rerouted != [llength $patch_names] } {
+  error "eco-route: $rerouted nets rerouted, [llength $patch_names] listed"
+}
+step "$rerouted nets rerouted, as listed"
+
+# Report antenna violations
+# A metal-only change cannot add diodes, so these are reported, not mended.
+set antenna_nets 0
+foreach name $patch_names {
+  incr antenna_nets [check_antennas -net $name]
+}
+step "$antenna_nets patch nets break an antenna rule"
+
+write_db $routed_odb
+step "wrote $routed_odb"
