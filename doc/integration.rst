@@ -374,3 +374,28 @@ Power and drop at SS and FF were not measured. The specification's limits
 fix the power check at the typical corner, in mode ``func`` on the workload
 run, so a figure at another corner needs a sign-off configuration of its
 own, which the project does not keep.
+
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 adds the register ``FAULT`` and the metal revision field in
+metal alone, on spare cells that its base layout holds. Its base has the
+function of release 1.2, with ``ID[11:8]`` reading 0, and the change sets
+the field to 1. Firmware tells the two apart by ``ID``.
+
+=======  ==========  ======  =====================  =====================
+Address  Register    Access  Base                   After the change
+=======  ==========  ======  =====================  =====================
+0x00     ``ID``      R       ``0x4D58_0004``        ``0x4D58_0104``
+0x03     ``FAULT``   R/WC    undefined, reads 0     first dropped
+                                                    operation, reset 0
+=======  ==========  ======  =====================  =====================
+
+*MXU interface*, section Metal change, gives the fields of ``FAULT`` and
+the edge at which a drop is recorded. Ports, pins, outline, placement,
+clock tree and the base layers of the change are those of its base, so a
+core that integrated the base needs new views but no new floorplan. The
+views of release 1.3 are those of the changed database, which
+``make signoff`` writes last into ``build/views/`` and ``build/views_1106/``.
+No run has yet signed off the changed database of either grade, so this
+page gives no figure of it.

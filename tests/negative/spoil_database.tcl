@@ -97,9 +97,12 @@ switch $kind {
     }
   }
   slvt {
-    # Swap every cell that has an SLVT twin
+    # Swap every cell that has an SLVT twin, the dont_touch spares apart
     set swapped 0
     foreach inst [$block getInsts] {
+      if { [$inst isDoNotTouch] } {
+        continue
+      }
       set name [[$inst getMaster] getName]
       if { [regsub {_(L|R)$} $name _SL twin] } {
         set master [$db findMaster $twin]
