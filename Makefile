@@ -406,10 +406,19 @@ signoff: signoff-base signoff-metal
 
 # Make the metal change on the signed-off base and sign it off with the
 # change's own configuration
-.PHONY: signoff-metal
+.PHONY: signoff-metal eco-report
 signoff-metal:
 	$(MAKE) eco-metal NUM_CORES=$(SIGNOFF_CORES)
-	scripts/signoff_all.sh $(METAL_VARIANT) $(SIGNOFF_CORES) $(GRADE) $(METAL_CONFIG)
+	scripts/signoff_all.sh $(METAL_VARIANT) $(SIGNOFF_CORES) $(GRADE) $(METAL_CONFIG); \
+	status=$$?; \
+	$(MAKE) eco-report && exit $$status
+
+# Write the patch report: spares used and left, patch cells, changed nets and
+# their 10 um windows, and which of those the sign-off's DRC checked
+eco-report:
+	$(PYTHON_EXE) scripts/eco_report.py $(METAL_RESULTS)/6_final.def $(METAL_WORK)/patch_nets.txt \
+		$(METAL_WORK)/patch_map.txt $(METAL_VARIANT) runs/eco_patch_$(METAL_VARIANT).rst \
+		--drc-windows build/signoff/$(notdir $(basename $(METAL_CONFIG)))/drc
 
 # Compare the pins of the two grades, name for name and shape for shape. By
 # default the hand-off views are compared. PINS_ODB_983 and PINS_ODB_1106

@@ -5,9 +5,11 @@ Reads the routed database's DEF, the changed nets and the patch map that
 flow/eco_metal.tcl wrote, and writes a reStructuredText report: the spares
 used and left by type and region, each patch cell's spare, and each changed
 net with the 10 um windows that its wires occupy. With --drc-windows, it
-also names the windows that a sign-off DRC run checked.
+also names the windows that a sign-off DRC run checked, from the window
+clips in that run's drc folder (read with the klayout module, so run it
+with $PYTHON_EXE).
 
-Usage: scripts/eco_report.py DEF NETS MAP RUN OUTPUT [--drc-windows FILE]
+Usage: scripts/eco_report.py DEF NETS MAP RUN OUTPUT [--drc-windows FOLDER]
 """
 
 import re
@@ -34,6 +36,7 @@ def read_def(path, wanted):
     section = None
     net = None
     last = None
+    routing = False
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
@@ -50,13 +53,17 @@ def read_def(path, wanted):
                 spares[fields[1]] = fields[2]
             elif section == "nets":
                 if stripped.startswith("- "):
-                    name = stripped.split()[1].replace("\\", "")
+                    name = stripped.split()[1]
                     net = name if name in wanted else None
                     last = None
+                    routing = False
                 if net is None:
                     continue
                 if re.search(r"\b(ROUTED|NEW|FIXED|COVER)\b", stripped):
                     last = None
+                    routing = True
+                if not routing:
+                    continue
                 for x_text, y_text in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", stripped):
                     x = last[0] if x_text == "*" else float(x_text)
                     y = last[1] if y_text == "*" else float(y_text)
@@ -77,6 +84,31 @@ def mark_segment(cells, start, end, units):
     for column in range(int(x0 // WINDOW_UM), int(x1 // WINDOW_UM) + 1):
         for row in range(int(y0 // WINDOW_UM), int(y1 // WINDOW_UM) + 1):
             cells.add((column, row))
+
+
+def drc_windows(folder):
+    """Return the 10 um windows whose clips a sign-off DRC run checked."""
+    import glob
+    import klayout.db as db
+    clips = sorted(glob.glob(f"{folder}/window*.gds"))
+    if not clips:
+        raise SystemExit(f"eco-report: no window clips in {folder}")
+    cells = set()
+    for clip in clips:
+        layout = db.Layout()
+        layout.read(clip)
+        top = layout.top_cell()
+
+        # Take the window from the layer with the smallest extent
+        # Long wires and rails reach past the clip, and the outline covers the die.
+        boxes = [top.dbbox_per_layer(layer) for layer in layout.layer_indexes()]
+        boxes = [box for box in boxes if not box.empty()]
+        box = min(boxes, key=lambda entry: entry.width() * entry.height())
+        centre_x = (box.left + box.right) / 2.0
+        centre_y = (box.bottom + box.top) / 2.0
+        cells.add((int(centre_x // WINDOW_UM), int(centre_y // WINDOW_UM)))
+    print(f"eco-report: {len(clips)} DRC window clips read from {folder}")
+    return cells
 
 
 def main():
@@ -103,10 +135,7 @@ def main():
         raise SystemExit("eco-report: no wires for " + ", ".join(missing[:5]))
     checked = set()
     if drc_file:
-        for line in open(drc_file):
-            fields = line.split()
-            if len(fields) == 2:
-                checked.add((int(fields[0]), int(fields[1])))
+        checked = drc_windows(drc_file)
 
     # Count the spares by type and region
     used = {spare for _, spare, _, _, _ in patch}
