@@ -1,0 +1,98 @@
+Base and metal change of release 1.3
+====================================
+
+Runs ``b14`` and ``b14f`` built the base of release 1.3, each by
+``make signoff-base`` (``GRADE=1106`` for ``b14f``) on a fresh clone of
+commit ``6c83118`` with an empty ``build/``, at the pinned 7 threads, side
+by side. Run ``b14-metal`` then made the ``FAULT`` change in metal on
+``b14``'s signed-off database with ``make eco-metal`` of commit
+``33d5f2e``, which differs from ``6c83118`` in the ECO, its records and
+documents, and signed it off with ``signoff/mxu_eco.toml``.
+
+Base at 983.04 MHz
+------------------
+
+The flow ran through without a stop. The router's recount of the timing
+ECO's database found nothing::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   route-check: no violation in build/flow/results/asap7/mxu/base_eco/6_final.odb
+
+The sign-off gave SIGNOFF FAIL with 26 checks passed and one failed::
+
+   FAIL  clocks       8 of 10 items passed, 747 s
+   slew/func/TT 68.768 ps (at most 60), spare_channel_2_0_sdfh_1/CLK; 4 of 9292 pins over
+
+Four spare flops of the channel group ``channel_2_0`` see 68.8 ps of clock
+slew at the typical corner. The spare taps group the 52 spare flops by
+place into four taps, so a tap serves groups in two channels and the band,
+and the tree below it reaches those four flops through long leaf wires.
+The timing ECO reported 71.7 ps at the slow corner on that pin in both
+rounds, and it does not repair clock nets. Every own check passed. Hold at
+the fast corner, +6.8 ps, is under the +8 ps floor of the base, although
+the sign-off's own hold check passes.
+
+Base at 1,105.92 MHz
+--------------------
+
+At this record's writing run ``b14f`` was in its timing ECO. Its global
+route had -43.5 ps of setup at the slow corner, on the rotation unit's
+scaling multiply from ``u_rotation.rsqrt.reciprocal[3]``. After the first
+ECO round its rerouted database stood at +11.4 ps of setup and +18.1 ps of
+hold at the slow corner, and the worst clock-pin slew was 58.6 ps at the
+slow corner, at ``spare_channel_2_0_sdfh_1``.
+
+Metal change at 983.04 MHz
+--------------------------
+
+``make eco-metal`` synthesized the patched RTL, found the 17 added
+registers (``eco-compare: PASS``), mapped ``eco/fault_delta.sv`` onto the
+spare types (93 cells: 17 flops, 25 ``NOR2xp33``, 21 ``INVx1``, 11
+``AO21x1``, 11 ``OA21x2`` and 8 ``NAND2xp5``), put each on the nearest free
+spare and moved ``ID[8]`` to a spare tie-high. It used spares of six
+groups: 37 at the register block, 22 at the operation register, 15 each in
+``band_0_0`` and ``band_1_0``, 3 in ``band_0_1`` and 2 in ``band_1_1``.
+Only the changed nets were routed, with every other wire held::
+
+   eco-route: 4:00 router left 0 violations
+   eco_def: 77766 nets compared, 131 rerouted, 131 listed, 0 others changed, 0 vias added
+   eco-route: 4:08 0 patch nets break an antenna rule
+   route-check: no violation in build/eco/base_metal/routed.odb
+
+The sign-off of ``signoff/mxu_eco.toml`` passed ``frozen`` (7 of 7 items),
+``equiv`` against the patched RTL's synthesis, ``lvs``, the patched bench
+and coverage. It failed ``electrical`` and ``slack``::
+
+   fail slew/func/SS: 50 pins over; worst spare_operation_register_ao21_3/A2 1.202 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst spare_register_block_nor2_3/Y 26.87 fF (at most 23.04)
+   fail setup/func/SS: -0.89657 ns (at least 0), rst_n to spare_register_block_sdfh_1/D; 20 of 19888 endpoints miss
+
+The mapping took the patch's logic by area alone. Its shared terms, the
+reset, capture and clear of the ten ``FAULT`` flops, came out on single
+``NOR2xp33`` and ``NAND2xp5`` spares that drive ten or more inputs spread
+over up to 40 um, so their slew reaches 1.2 ns and the reset path from
+``rst_n`` misses setup by 897 ps. The plan's weakest spares cannot drive
+such nets. This is the first of the attempts that the change allows. The
+next one splits every patch net of more than four loads by spare
+``BUFx2`` buffers placed by the same nearest-spare rule, and maps with a
+fanout limit.
+
+==================================  ==============  ==============
+Figure                              Base ``b14``    Metal change
+==================================  ==============  ==============
+Setup slack, SS, TT, FF (ps)        +25.0, +180.7,  -896.6 at SS
+                                    +245.6
+Hold slack, SS, TT, FF (ps)         +13.2, +15.6,   see its report
+                                    +6.8
+Power at the workload, TT           96.47 mW        see its report
+Clock slew at register pins, TT     68.8 ps         68.8 ps
+Insertion, skew, SS (own report)    328.4, 74.1 ps  not run
+Fill, channels and band quarters    55.3% to 58.6%  unchanged     
+SLVT share                          17.9%           not run
+Sign-off verdict                    FAIL (clocks)   FAIL
+==================================  ==============  ==============
+
+The picture ``runs/release13_metal.png`` shows the metal change's database
+with the free spare groups in gold and the spares that the change uses in
+cyan. The patch's 131 nets and their 10 um windows, and the spares used and
+left, are in ``runs/eco_patch_base_metal.rst``.
