@@ -96,6 +96,10 @@ sp1         9a3c0d1   clock tree          +0.1       0            +8.8    n/a   
 sp1f        9a3c0d1   clock tree          -23.7      -279.9       -45.9   n/a        n/a    8,974.1      ``spare_base.rst``
 b13         918f900   placement           +2.2       0            n/a     n/a        n/a    8,770.9      ``spare_base.rst``
 b13f        918f900   placement           -2.2       -4.0         n/a     n/a        n/a    8,770.9      ``spare_base.rst``
+b14         6c83118   global route        -4.5       -5.0         +10.0   none       n/a    8,770.9      ``signoff_release13.rst``
+b14         6c83118   GDS, two ECO        +25.0      0            +6.8    none       0      8,770.9      ``signoff_release13.rst``
+b14m        33d5f2e   metal change        -896.6     -10,400      n/a     none       n/a    8,770.9      ``signoff_release13.rst``
+b14f        6c83118   global route        -43.5      -965.5       +9.3    none       n/a    8,770.9      ``signoff_release13.rst``
                       rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
@@ -113,7 +117,9 @@ of ``be9c82f``. ``release10f`` is the 1,105.92 MHz grade of run
 ``cc02855`` on its routed database. ``release11f`` is the 1,105.92 MHz
 grade of run ``release11`` (variant ``release11_1106``). ``sp1f`` and
 ``b13f`` are the 1,105.92 MHz grades of ``sp1`` and ``b13``. The tree stage
-of ``b13`` crashed in both grades. Their slack comes from the flow's own constraints, which
+of ``b13`` crashed in both grades. ``b14f`` is the 1,105.92 MHz grade of
+``b14``, and ``b14m`` is the metal change on ``b14``'s database, whose
+figures are the sign-off's. Their slack comes from the flow's own constraints, which
 leave ``scan_en`` free. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and

@@ -67,6 +67,21 @@ and coverage. It failed ``electrical`` and ``slack``::
    fail capacitance/func/SS: 1 pins over; worst spare_register_block_nor2_3/Y 26.87 fF (at most 23.04)
    fail setup/func/SS: -0.89657 ns (at least 0), rst_n to spare_register_block_sdfh_1/D; 20 of 19888 endpoints miss
 
+It also failed ``routing`` and ``drc`` on corner spacing, 7 markers on M2
+and 35 on M3 from the router rules, 5 and 13 from the deck in its sampled
+windows, most of them between patch nets and held wires::
+
+   fail rules/Corner_Spacing/M2: 7 in .../mxu_eco/routing/violations.txt: _007707_ and eco_fault_net_33 at 29.941 131.589 um, ...
+   fail rule/M3.S.6: 13 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (43.41, 84.27) in mxu, ...
+
+The held wires enter the scratch session as special wiring, against which
+the router does not keep corner spacing, and the recount of the spliced
+database did not report them either. The ``[frozen]`` figures are
+``cells_added`` 1, ``cells_removed`` 1, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 131, which equals the patch's own
+nets. Which cell the sign-off counts as added and removed was not looked
+into.
+
 The mapping took the patch's logic by area alone. Its shared terms, the
 reset, capture and clear of the ten ``FAULT`` flops, came out on single
 ``NOR2xp33`` and ``NAND2xp5`` spares that drive ten or more inputs spread
@@ -80,19 +95,21 @@ fanout limit.
 ==================================  ==============  ==============
 Figure                              Base ``b14``    Metal change
 ==================================  ==============  ==============
-Setup slack, SS, TT, FF (ps)        +25.0, +180.7,  -896.6 at SS
-                                    +245.6
-Hold slack, SS, TT, FF (ps)         +13.2, +15.6,   see its report
-                                    +6.8
-Power at the workload, TT           96.47 mW        see its report
+Setup slack, SS, TT, FF (ps)        +25.0, +180.7,  -896.6, -383.5,
+                                    +245.6          -100.4
+Hold slack, SS, TT, FF (ps)         +13.2, +15.6,   +13.5, +15.9,
+                                    +6.8            +1.6
+Power at the workload, TT           96.47 mW        96.48 mW
 Clock slew at register pins, TT     68.8 ps         68.8 ps
 Insertion, skew, SS (own report)    328.4, 74.1 ps  not run
 Fill, channels and band quarters    55.3% to 58.6%  unchanged     
 SLVT share                          17.9%           not run
-Sign-off verdict                    FAIL (clocks)   FAIL
+Sign-off verdict                    FAIL (clocks)   FAIL (5 checks)
 ==================================  ==============  ==============
 
 The picture ``runs/release13_metal.png`` shows the metal change's database
 with the free spare groups in gold and the spares that the change uses in
 cyan. The patch's 131 nets and their 10 um windows, and the spares used and
-left, are in ``runs/eco_patch_base_metal.rst``.
+left, are in ``runs/eco_patch_base_metal.rst``, written by
+``scripts/eco_report.py``. The wires of the patch occupy 31 windows of
+10 um, and the sign-off's DRC sample held 9 of them.
