@@ -554,8 +554,12 @@ still pass on the frozen sources.
 ``make eco-vectors`` then stopped with exit status 2 and printed that line,
 and a fresh ``make eco-source`` restored the copy.
 
-The change has no netlist or layout yet, so gate-level simulation and the
-logic and layout checks of the two ECO configurations were not run. The
-formal proof, the four-state reset run and the scan flush read the frozen
-sources, and the four-state reset bench ``tests/xprop/mxu_xprop_tb.v`` still
-expects ``ID`` revision 0.
+Run ``b14-metal`` made the change in metal on the routed base of run
+``b14`` and signed it off with ``signoff/mxu_eco.toml``. Its gate-level
+simulation of the patched bench on the changed netlist (12 of 12 items),
+``equiv`` against the patched RTL's synthesis and ``rtl`` against the
+patched RTL passed. Its timing, electrical, routing and DRC checks failed
+(run record ``signoff_release13.rst``). The formal proof and the scan flush
+read the frozen sources. The four-state reset bench
+``tests/xprop/mxu_xprop_tb.v`` leaves the revision field out of its ``ID``
+check, so it serves both.

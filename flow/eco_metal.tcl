@@ -145,12 +145,21 @@ foreach inst [$block getInsts] {
     continue
   }
   set used 0
+  set inputs 0
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} } {
+      incr inputs
       set net [$iterm getNet]
       if { $net eq "NULL" || ![string match spare_*_tie [$net getName]] } {
         set used 1
       }
+    }
+  }
+
+  # Count a spare tie cell in use once its output drives a net
+  foreach iterm [$inst getITerms] {
+    if { $inputs == 0 && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set used 1
     }
   }
   if { !$used } {

@@ -82,6 +82,13 @@ database did not report them either. The ``[frozen]`` figures are
 nets. Which cell the sign-off counts as added and removed was not looked
 into.
 
+Of the own checks on the changed database, the clock report, the SLVT
+share, the scan flush, the four-state reset run and the views passed. The
+floorplan check failed on its own spare count, which took a spare tie-high
+cell with no input for free although it drove the revision net. The check
+now counts such a cell in use, and run again on the same database it
+passed with 94 spares in use.
+
 The mapping took the patch's logic by area alone. Its shared terms, the
 reset, capture and clear of the ten ``FAULT`` flops, came out on single
 ``NOR2xp33`` and ``NAND2xp5`` spares that drive ten or more inputs spread

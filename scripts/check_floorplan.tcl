@@ -293,7 +293,7 @@ for { set quarter 0 } { $quarter < 4 } { incr quarter } {
 
 # Spare cells: 22 groups, each spare powered, free ones tied low
 # A spare is in use once an input other than the clock and scan pins leaves
-# its group's tie net. A free logic spare must be dont_touch with its outputs
+# its group's tie net, and a spare tie cell once its output drives a net. A free logic spare must be dont_touch with its outputs
 # open.
 set spare_groups [dict create]
 set spare_count 0
@@ -319,14 +319,25 @@ foreach inst [$block getInsts] {
     }
   }
   set used 0
+  set inputs 0
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if { ![$iterm isInputSignal] || $pin in {CLK SE SI} } {
       continue
     }
+    incr inputs
     set net [$iterm getNet]
     if { $net eq "NULL" || ![string match spare_*_tie [$net getName]] } {
       set used 1
+    }
+  }
+
+  # Count a spare tie cell in use once its output drives a net
+  if { $inputs == 0 && ![string match *_tie_hold $name] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set used 1
+      }
     }
   }
   if { $used } {

@@ -13,13 +13,22 @@ set dbu [$block getDbUnitsPerMicron]
 # A spare is in use once an input other than its clock and scan pins has left
 # its group's tie net.
 proc spare_in_use { inst } {
+  set inputs 0
   foreach iterm [$inst getITerms] {
     if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI} } {
       continue
     }
+    incr inputs
     set net [$iterm getNet]
     if { $net eq "NULL" || ![string match spare_*_tie [$net getName]] } {
       return 1
+    }
+  }
+  if { $inputs == 0 && ![string match *_tie_hold [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        return 1
+      }
     }
   }
   return 0
