@@ -35,12 +35,20 @@ the sign-off's own hold check passes.
 Base at 1,105.92 MHz
 --------------------
 
-At this record's writing run ``b14f`` was in its timing ECO. Its global
-route had -43.5 ps of setup at the slow corner, on the rotation unit's
-scaling multiply from ``u_rotation.rsqrt.reciprocal[3]``. After the first
-ECO round its rerouted database stood at +11.4 ps of setup and +18.1 ps of
-hold at the slow corner, and the worst clock-pin slew was 58.6 ps at the
-slow corner, at ``spare_channel_2_0_sdfh_1``.
+Run ``b14f`` stopped in the second round of its timing ECO, with the
+RSZ-0074 of review row C10 on a net that the first round had rerouted::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_098709_/Y' and net '_045603_' at grid (8835, 96045): found route to 1 pins, expected 4
+
+Its global route had -43.5 ps of setup at the slow corner, on the rotation
+unit's scaling multiply from ``u_rotation.rsqrt.reciprocal[3]``. The first
+round's rerouted database stood at +11.4 ps of setup at the slow corner and
++10.1 ps of hold at the fast one, with the flow's own constraints, and the
+worst clock-pin slew was 58.6 ps at the slow corner, at
+``spare_channel_2_0_sdfh_1``. The second round repaired because +11.4 ps
+is under the ECO's setup goal of +16 ps. Neither the sign-off nor the
+metal change of this grade ran. The next run keeps the first round's
+database when a later round stops on RSZ-0074.
 
 Metal change at 983.04 MHz
 --------------------------
