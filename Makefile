@@ -331,9 +331,11 @@ fill-report:
 # a session of its own from the last round's database and extracted
 # parasitics. A round whose input meets the slack goals passes it on
 # unchanged. The last round's database goes to the flow's final report and
-# GDS steps.
+# GDS steps. Run b14's second round left hold at +6.8 ps at the fast
+# corner, under the goal, so a third round repairs on that round's
+# extraction.
 ECO_INPUTS = 1_2_yosys.v 1_synth.odb 1_synth.sdc scan_chains.txt
-ECO_ROUNDS = 2
+ECO_ROUNDS = 3
 
 eco:
 	mkdir -p $(WORK)/results/asap7/mxu/$(ECO_VARIANT)

@@ -180,16 +180,43 @@ foreach group $register_groups index [lsearch -all $register_groups *] {
     $index {*}$center [llength $group]]
 }
 
-# Drive the spare flops from taps of their own, one for about 16 by place
-# The spares stand in groups all over the core. On the functional
-# registers' tap they were its latest sinks, 1 ps inside the insertion
-# limit at the tree stage.
-set spare_groups [group_by_place $spare_items [expr { int(ceil([llength $spare_items] / 16.0)) }]]
+# Drive each spare group's flops from a small tap at the group
+# The spare groups stand all over the core. On the functional registers'
+# tap they were its latest sinks, 1 ps inside the insertion limit at the tree
+# stage. Four taps of their own with trees below reached flops in two
+# channels and the band through long leaf wires, and four pins saw 68.8 ps
+# of clock slew at the typical corner (run b14). A tap at each group and a
+# few regional taps above them keep every leaf wire within the group.
+set spare_group_items [dict create]
+foreach item $spare_items {
+  set name [[[sta::sta_to_db_pin [lindex $item 0]] getInst] getName]
+  if { ![regexp {^spare_(.+)_sdfh_[0-9]+$} $name -> group] } {
+    error "Clock trunk: spare flop $name has no group in its name"
+  }
+  dict lappend spare_group_items $group $item
+}
+set spare_tap_items {}
+dict for {group items} $spare_group_items {
+  set center [centroid [lmap item $items { lrange $item 1 2 }]]
+  set group_net [insert_trunk_buffer clk [lmap item $items { lindex $item 0 }] $center \
+    clk_spare_group_$group BUFx4f_ASAP7_75t_SL]
+  set group_tap [get_cells -of_objects \
+    [get_pins -of_objects [get_nets $group_net] -filter "direction == output"]]
+  set group_input [get_pins -of_objects $group_tap -filter "direction == input"]
+  lappend spare_tap_items [list $group_input {*}$center]
+  puts [format "Clock trunk: spare group tap %s at (%.1f, %.1f) drives %d spare flops" \
+    $group {*}$center [llength $items]]
+}
+
+# Drive the spare group taps from about six regional taps each
+# Their nets get no tree, since each has only a few loads.
+set spare_groups [group_by_place $spare_tap_items \
+  [expr { int(ceil([llength $spare_tap_items] / 6.0)) }]]
 foreach group $spare_groups index [lsearch -all $spare_groups *] {
   set center [centroid [lmap item $group { lrange $item 1 2 }]]
-  lappend tree_nets [insert_trunk_buffer clk [lmap item $group { lindex $item 0 }] $center \
-    clk_spare_tap_$index BUFx24_ASAP7_75t_SL]
-  puts [format "Clock trunk: spare tap %d at (%.1f, %.1f) drives %d spare flops" \
+  insert_trunk_buffer clk [lmap item $group { lindex $item 0 }] $center \
+    clk_spare_tap_$index BUFx24_ASAP7_75t_SL
+  puts [format "Clock trunk: spare tap %d at (%.1f, %.1f) drives %d spare group taps" \
     $index {*}$center [llength $group]]
 }
 

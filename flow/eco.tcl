@@ -190,9 +190,22 @@ est::set_parasitics_src placement
 repair_design -slew_margin 10 -verbose
 report_slew "round $round, after slew repair"
 
-# Repair setup and hold
-repair_timing -setup -hold -verbose \
-  -setup_margin $::env(MXU_ECO_SETUP_MARGIN) -hold_margin $::env(MXU_ECO_HOLD_MARGIN)
+# Repair setup and hold, keeping the input if a later round stops
+# A later round's rebuffering can stop with RSZ-0074 on a net whose global
+# route the round before rebuilt (review row C10). Run b14f stopped so in
+# round 2, with round 1's database at +11.4 ps of setup and +10.1 ps of hold.
+if { [catch { repair_timing -setup -hold -verbose \
+        -setup_margin $::env(MXU_ECO_SETUP_MARGIN) \
+        -hold_margin $::env(MXU_ECO_HOLD_MARGIN) } message] } {
+  if { $round == 1 || ![string match *RSZ-0074* $message] } {
+    error $message
+  }
+  puts "ECO: round $round stopped in repair ($message), keeping its input"
+  file copy -force $odb_file $output.odb
+  file copy -force $sdc_file $output.sdc
+  file copy -force $spef $output.spef
+  exit
+}
 report_slack "round $round, repaired"
 
 # Legalize new and resized cells only
