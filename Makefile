@@ -454,9 +454,12 @@ formal:
 rsqrt-proof:
 	scripts/rsqrt_sweep.sh
 
-# Count the detailed router's violations on a routed database in a fresh
-# session, routing on the flow's layers M2 to M7. The ECO's router can report
-# violations after a DRT-1231 retry that the written database does not hold.
+# Count the detailed router's markers on a routed database in a fresh
+# session, checking without routing. The ECO's router can report violations
+# after a DRT-1231 retry that the written database does not hold. An earlier
+# recount ran one router iteration, which mends what it finds before it
+# counts: on run b14-metal it gave 0 where the sign-off found 42 corner
+# spacing markers.
 RECHECK_ODB ?= $(WORK)/results/asap7/mxu/$(FLOW_VARIANT)/6_final.odb
 RECHECK_WORK = build/recheck/$(FLOW_VARIANT)
 
@@ -465,27 +468,26 @@ route-recheck:
 	@mkdir -p $(RECHECK_WORK)
 	@echo "route-recheck: log in $(RECHECK_WORK)/route_recheck.log"
 	@RECHECK_ODB=$(RECHECK_ODB) RECHECK_REPORT=$(RECHECK_WORK)/route_drc.rpt RECHECK_THREADS=$(NUM_CORES) \
-		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/route_recheck.tcl \
 		> $(RECHECK_WORK)/route_recheck.log 2>&1; \
 	status=$$?; \
-	grep -E "route-recheck|Number of violations|Total wire length =|Total number of vias" $(RECHECK_WORK)/route_recheck.log; \
+	grep -E "route-recheck" $(RECHECK_WORK)/route_recheck.log; \
 	exit $$status
 
-# Stop on any violation that the recount finds, or on a recount without its
+# Stop on any marker that the recount finds, or on a recount without its
 # count line
 .PHONY: route-check
 route-check: route-recheck
-	@count=$$(grep -E "Number of violations" $(RECHECK_WORK)/route_recheck.log | tail -n 1 | grep -o -E "[0-9]+" | tail -n 1); \
+	@count=$$(grep -E "^route-recheck: [0-9]+ markers" $(RECHECK_WORK)/route_recheck.log | tail -n 1 | grep -o -E "[0-9]+" | head -n 1); \
 	if [ -z "$$count" ]; then \
-		echo "route-check: no violation count in $(RECHECK_WORK)/route_recheck.log: FAIL"; \
+		echo "route-check: no marker count in $(RECHECK_WORK)/route_recheck.log: FAIL"; \
 		exit 1; \
 	fi; \
 	if [ "$$count" -ne 0 ]; then \
-		echo "route-check: $$count violations in $(RECHECK_ODB): FAIL"; \
+		echo "route-check: $$count markers in $(RECHECK_ODB): FAIL"; \
 		exit 1; \
 	fi; \
-	echo "route-check: no violation in $(RECHECK_ODB)"
+	echo "route-check: no marker in $(RECHECK_ODB)"
 
 # Route only the listed nets of a rewired database and hold every other wire
 # (flow/eco_route.tcl). ECO_ODB is the rewired database and ECO_NETS lists

@@ -505,8 +505,10 @@ clock-tree databases of the trial runs ``sp1`` and ``sp1_1106``.
        were its latest sinks, 348.9 ps against the 350 ps limit at
        983.04 MHz, and balancing padded 53 branches with 174 buffers.
      - medium
-     - The spare flops get taps of their own, one BUFx24 for about 16
-       flops by place. Clock gates for them were tried and dropped (row E6).
+     - The spare flops get taps of their own, a BUFx4f at each group under
+       BUFx24 regional taps (the first form, one BUFx24 with a tree for
+       about 16 flops, gave 68.8 ps of clock slew on run ``b14``). Clock
+       gates for them were tried and dropped (row E6).
      - ``make clock-report`` of the base in both grades.
    * - E6
      - On the open clock the spare flops took 0.26 mW at TT with their tree

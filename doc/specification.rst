@@ -633,9 +633,14 @@ too, and in the shift mode OpenSTA passes no edge through a gate whose test
 enable is held at 1, so the spare flops were clocked in no mode and the
 sign-off found the scan inputs after them unconstrained. The tree stage of
 that run also stopped with a crash in both grades. The clock trunk drives
-the spare flops from taps of their own, one BUFx24 for about 16 flops by
-place, because on the functional registers' tap they were its latest sinks,
-1 ps inside the insertion limit at the tree stage. The open clock costs about
+the spare flops from taps of their own, because on the functional
+registers' tap they were its latest sinks, 1 ps inside the insertion limit
+at the tree stage. Each spare group has a ``BUFx4f`` tap at its centre, and
+a ``BUFx24`` regional tap drives about six group taps, with no tree below.
+An earlier plan of one ``BUFx24`` with a tree for about 16 flops by place
+reached groups in two channels through long leaf wires, and four spare
+flops saw 68.8 ps of clock slew at the typical corner, over the 60 ps
+limit (run ``b14``). The open clock costs about
 0.26 mW at the typical corner with the spare taps' trees, measured at the
 tree stage of a trial with 52 spare flops, against 0.6 mW of margin in the
 983.04 MHz grade. Their ``SE`` is on the scan enable net of the nearest

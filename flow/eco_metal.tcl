@@ -367,6 +367,236 @@ dict for { port iterm } $d_outputs {
   reconnect $iterm [dict get $base_net [dict get $net_of_port $port]]
 }
 
+# Buffer the nets that the spares cannot drive
+# The first attempt mapped the patch's shared reset, capture and clear terms
+# onto single NOR2xp33 and NAND2xp5 spares, each driving ten or more inputs
+# over up to 40 um, with 1.2 ns of slew. A net whose estimated load exceeds
+# what its driver takes gets a spare buffer next to the driver, which drives
+# the loads instead. A base net gets one when its patch loads add more than
+# 6 fF, so that the base driver sees one short wire more. Loads beyond what
+# one buffer takes are split into groups by place, each behind the spare
+# nearest the group. A scan input stays on its driver, so the chains keep
+# their wires. The nets go in the order of how far they exceed their
+# budget, since the spares near the register block run short.
+#
+# A buffer is the nearest free BUFx2, OA21x2 or AO21x1 spare, the latter
+# two with all three inputs on the net, so that they pass it through. The
+# groups hold three BUFx2 at most, and the patch takes spares from the same
+# groups.
+#
+# The load estimate is 0.6 fF a pin and 0.2 fF an um of the half perimeter
+# of the pins' box. Each budget is the load at which the cell's output
+# transition at the slow corner reaches 280 ps from a 20 ps input, read off
+# its Liberty tables, against the 320 ps limit. A buffer further from the
+# driver than 15 um, or than half the net's span where that is more, would
+# lengthen the net it should shorten, so such a net stays as it is and is
+# reported.
+set pin_load 0.6
+set wire_load 0.2
+set base_allowance 6.0
+set buffer_reach 15.0
+set drive_budgets {
+  NOR2xp33 6.6 NAND2xp5 12.9 INVx1 19.6 XOR2xp5 9.7 AO21x1 19.5 AO22x1 19.4
+  OA21x2 38.7 SDFHx1 12.0 HB1xp67 13.0 BUFx2 47.8
+}
+set buffer_inputs {
+  BUFx2_ASAP7_75t_L {A} OA21x2_ASAP7_75t_R {A1 A2 B} AO21x1_ASAP7_75t_R {A1 A2 B}
+}
+set spares_in_use [dict create]
+dict for { name spare } $chosen {
+  dict set spares_in_use [$spare getName] 1
+}
+
+proc iterm_centre { iterm } {
+  lassign [$iterm getAvgXY] ok x y
+  return [list [um $x] [um $y]]
+}
+
+# Give the buffer master with the nearest free spare to a place, and its
+# distance
+proc nearest_buffer { x y } {
+  set best 1e30
+  set choice ""
+  dict for { master pins } $::buffer_inputs {
+    foreach inst [dict get $::free $master] {
+      lassign [inst_centre $inst] ix iy
+      set distance [expr { abs($ix - $x) + abs($iy - $y) }]
+      if { $distance < $best } {
+        set best $distance
+        set choice $master
+      }
+    }
+  }
+  return [list $choice $best]
+}
+
+# Estimate the load of a driver at a place on the given pins
+proc load_estimate { source iterms } {
+  set points [concat [list $source] [lmap iterm $iterms { iterm_centre $iterm }]]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [expr { [llength $iterms] * $::pin_load + $span * $::wire_load }]
+}
+
+# Give the drive budget of a master by its cell kind
+proc drive_budget { master } {
+  set kind [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
+  if { ![dict exists $::drive_budgets $kind] } {
+    utl::error FLW 945 "ECO: no drive budget for $master."
+  }
+  return [dict get $::drive_budgets $kind]
+}
+
+# Put a spare buffer at a place in front of the given loads of a net
+proc insert_spare_buffer { net loads place } {
+  lassign [nearest_buffer {*}$place] master
+  set buffer [take_spare $master {*}$place]
+  set index [dict size $::buffer_nets]
+  set output [odb::dbNet_create [ord::get_db_block] "eco_fault_buffer_net_$index"]
+  dict set ::buffer_nets $index $output
+  foreach pin [dict get $::buffer_inputs $master] {
+    reconnect [$buffer findITerm $pin] $net
+  }
+  reconnect [$buffer findITerm Y] $output
+  foreach iterm $loads {
+    reconnect $iterm $output
+  }
+  $buffer setDoNotTouch 1
+  dict set ::chosen "buffer_$index" $buffer
+  dict set ::spares_in_use [$buffer getName] 1
+  return $buffer
+}
+
+# Group loads by place, each group the farthest load and its nearest ones
+proc group_loads { loads size reach } {
+  set items [lmap iterm $loads { list $iterm {*}[iterm_centre $iterm] }]
+  set groups {}
+  while { [llength $items] } {
+    set sx 0.0
+    set sy 0.0
+    foreach item $items {
+      set sx [expr { $sx + [lindex $item 1] }]
+      set sy [expr { $sy + [lindex $item 2] }]
+    }
+    set cx [expr { $sx / [llength $items] }]
+    set cy [expr { $sy / [llength $items] }]
+    set items [lsort -real -decreasing -command [list apply { { cx cy a b } {
+      set da [expr { abs([lindex $a 1] - $cx) + abs([lindex $a 2] - $cy) }]
+      set db [expr { abs([lindex $b 1] - $cx) + abs([lindex $b 2] - $cy) }]
+      return [expr { $da < $db ? -1 : ($da > $db ? 1 : 0) }]
+    } } $cx $cy] $items]
+    set seed [lindex $items 0]
+    set rest [lsort -command [list apply { { sx sy a b } {
+      set da [expr { abs([lindex $a 1] - $sx) + abs([lindex $a 2] - $sy) }]
+      set db [expr { abs([lindex $b 1] - $sx) + abs([lindex $b 2] - $sy) }]
+      return [expr { $da < $db ? -1 : ($da > $db ? 1 : 0) }]
+    } } [lindex $seed 1] [lindex $seed 2]] [lrange $items 1 end]]
+    set group [list $seed]
+    while { [llength $group] < $size && [llength $rest] } {
+      set next [lindex $rest 0]
+      if { abs([lindex $next 1] - [lindex $seed 1]) + abs([lindex $next 2] - [lindex $seed 2]) > $reach } {
+        break
+      }
+      lappend group $next
+      set rest [lrange $rest 1 end]
+    }
+    set items $rest
+    lappend groups [lmap item $group { lindex $item 0 }]
+  }
+  return $groups
+}
+
+set buffer_nets [dict create]
+set heavy {}
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+
+  # Find the driver and the loads to judge
+  set patch_driven 0
+  set source ""
+  set budget $base_allowance
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set master [[[$iterm getInst] getMaster] getName]
+      set patch_driven [dict exists $spares_in_use [[$iterm getInst] getName]]
+      set source [iterm_centre $iterm]
+      if { $patch_driven } {
+        set budget [drive_budget $master]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set source [list [expr { ([um [$box xMin]] + [um [$box xMax]]) / 2.0 }] \
+      [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2.0 }]]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" } {
+      continue
+    }
+    if { $patch_driven || [dict exists $spares_in_use [[$iterm getInst] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  if { $source eq "" || [llength $loads] == 0 } {
+    continue
+  }
+  set load [load_estimate $source $loads]
+  if { $load > $budget } {
+    lappend heavy [list $name $loads $source $load $budget]
+  }
+}
+
+# Buffer the heaviest first
+set heavy [lsort -real -decreasing -command [list apply { { a b } {
+  set ra [expr { [lindex $a 3] / [lindex $a 4] }]
+  set rb [expr { [lindex $b 3] / [lindex $b 4] }]
+  return [expr { $ra < $rb ? -1 : ($ra > $rb ? 1 : 0) }]
+} }] $heavy]
+foreach entry $heavy {
+  lassign $entry name loads source load budget
+  set net [$block findNet $name]
+
+  # Buffer next to the driver, and split what one buffer cannot drive
+  set span [expr { ($load - [llength $loads] * $pin_load) / $wire_load }]
+  set reach [expr { max($buffer_reach, $span / 2.0) }]
+  lassign [nearest_buffer {*}$source] master distance
+  if { $distance > $reach } {
+    puts [format "ECO: %s, %d loads of %.1f fF against %.1f fF, no free buffer within %.1f um" \
+      $name [llength $loads] $load $budget $reach]
+    continue
+  }
+  set root [insert_spare_buffer $net $loads $source]
+  set root_place [inst_centre $root]
+  set root_load [load_estimate $root_place $loads]
+  set line [format "ECO: %s, %d loads of %.1f fF against %.1f fF, buffered at %s" \
+    $name [llength $loads] $load $budget [$root getName]]
+  if { $root_load > [drive_budget [[$root getMaster] getName]] } {
+    set root_net [[$root findITerm Y] getNet]
+    set groups [group_loads $loads 8 25.0]
+    foreach group $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach iterm $group {
+        lassign [iterm_centre $iterm] x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+      }
+      insert_spare_buffer $root_net $group \
+        [list [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]]
+    }
+    append line [format ", %.1f fF split into %d groups" $root_load [llength $groups]]
+  }
+  puts $line
+}
+puts "ECO: [dict size $buffer_nets] spare buffers in front of heavy loads"
+
 # Set the metal revision bits
 foreach entry $revision_ties {
   lassign $entry port object

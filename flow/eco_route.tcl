@@ -88,127 +88,200 @@ foreach via [concat [$tech getVias] [$block getVias]] {
 }
 close $stream
 
-# Build the scratch DEF
+# Write the input for the scratch sessions and the comparison
 write_def $work/input.def
 step "wrote $work/input.def"
-run_logged $work/hold.log python3 $eco_def hold $work/input.def $nets_file \
-  $work/rules.txt $work/scratch.def
 
-# Route the patch nets in a scratch session
-# Read from the .odb, the held nets crash the router. Read from DEF, they
-# come in as special nets, which the router neither moves nor rips up.
-step "routing in a scratch session, log in $work/scratch.log"
-file delete -force $work/routed.def $work/scratch_drc.rpt
-set ::env(ECO_SCRATCH_DEF) $work/scratch.def
-set ::env(ECO_SCRATCH_ROUTED_DEF) $work/routed.def
-set ::env(ECO_SCRATCH_DRC) $work/scratch_drc.rpt
-run_logged $work/scratch.log openroad -exit -no_init -no_splash -threads $threads \
-  [file join $script_dir eco_route_scratch.tcl]
+# Route, splice and check until the router's rules hold on the whole block
+# The scratch session holds other nets as special wiring. On run b14-metal
+# the router kept no corner spacing to those wires there, and the sign-off
+# found 42 corner spacing markers between patch and held wires. Each pass
+# checks the spliced database with the router's own rules and puts a layer
+# blockage over each marker that names a patch net, and the next pass
+# routes the patch around it.
+set keepouts $work/keepouts.txt
+file delete -force $keepouts
+close [open $keepouts w]
+set passes 3
+for { set pass 1 } { $pass <= $passes } { incr pass } {
+  step "pass $pass: building the scratch DEF"
+  run_logged $work/hold.log python3 $eco_def hold $work/input.def $nets_file \
+    $work/rules.txt $work/scratch.def $keepouts
 
-# Stop on any violation left by the router
-set stream [open $work/scratch.log]
-set log [read $stream]
-close $stream
-set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-if { [llength $counts] == 0 } {
-  error "eco-route: the scratch log gives no count of violations"
-}
-set violations [lindex $counts end]
-step "router left $violations violations"
-if { $violations != 0 } {
-  error "eco-route: $violations violations remain, markers in $work/scratch_drc.rpt"
-}
+  # Route the patch nets in a scratch session
+  # Read from the .odb, the held nets crash the router. Read from DEF, they
+  # come in as special nets, which the router neither moves nor rips up.
+  step "pass $pass: routing in a scratch session, log in $work/scratch.log"
+  file delete -force $work/routed.def $work/scratch_drc.rpt
+  set ::env(ECO_SCRATCH_DEF) $work/scratch.def
+  set ::env(ECO_SCRATCH_ROUTED_DEF) $work/routed.def
+  set ::env(ECO_SCRATCH_DRC) $work/scratch_drc.rpt
+  run_logged $work/scratch.log openroad -exit -no_init -no_splash -threads $threads \
+    [file join $script_dir eco_route_scratch.tcl]
 
-# Copy the patch nets' wiring into the rewired database
-run_logged $work/wires.log python3 $eco_def wires $work/routed.def $nets_file $work/wires.txt
-set encoder [odb::new_dbWireEncoder]
-set net "NULL"
-set added_vias 0
-set stream [open $work/wires.txt]
-foreach line [split [read $stream] "\n"] {
-  set fields [split $line]
-  switch -- [lindex $fields 0] {
-    blockvia {
-      set via [$block findVia [lindex $fields 1]]
-      set new_via [expr { $via eq "NULL" }]
-      if { $new_via } {
-        set via [odb::dbVia_create $block [lindex $fields 1]]
-        incr added_vias
-      }
-    }
-    box {
-      if { $new_via } {
-        lassign [lrange $fields 3 6] x1 y1 x2 y2
-        odb::dbBox_create $via [$tech findLayer [lindex $fields 2]] $x1 $y1 $x2 $y2
-      }
-    }
-    net {
-      if { $net ne "NULL" } {
-        $encoder end
-      }
-      set net [$block findNet [lindex $fields 1]]
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-      $encoder begin [odb::dbWire_create $net]
-    }
-    path {
-      set layer [$tech findLayer [lindex $fields 1]]
-      if { [lindex $fields 2] eq "-" } {
-        $encoder newPath $layer ROUTED
-      } else {
-        set rule [$block findNonDefaultRule [lindex $fields 2]]
-        if { $rule eq "NULL" } {
-          set rule [$tech findNonDefaultRule [lindex $fields 2]]
+  # Stop on any violation left by the router
+  set stream [open $work/scratch.log]
+  set log [read $stream]
+  close $stream
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if { [llength $counts] == 0 } {
+    error "eco-route: the scratch log gives no count of violations"
+  }
+  set violations [lindex $counts end]
+  step "router left $violations violations"
+  if { $violations != 0 } {
+    error "eco-route: $violations violations remain, markers in $work/scratch_drc.rpt"
+  }
+
+  # Copy the patch nets' wiring into the rewired database
+  run_logged $work/wires.log python3 $eco_def wires $work/routed.def $nets_file $work/wires.txt
+  set encoder [odb::new_dbWireEncoder]
+  set net "NULL"
+  set added_vias 0
+  set stream [open $work/wires.txt]
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line]
+    switch -- [lindex $fields 0] {
+      blockvia {
+        set via [$block findVia [lindex $fields 1]]
+        set new_via [expr { $via eq "NULL" }]
+        if { $new_via } {
+          set via [odb::dbVia_create $block [lindex $fields 1]]
+          incr added_vias
         }
-        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
       }
-    }
-    point {
-      $encoder addPoint {*}[lrange $fields 1 end]
-    }
-    via {
-      set name [lindex $fields 1]
-      set tech_via [$tech findVia $name]
-      if { $tech_via ne "NULL" } {
-        $encoder addTechVia $tech_via
-      } else {
-        $encoder addVia [$block findVia $name]
+      box {
+        if { $new_via } {
+          lassign [lrange $fields 3 6] x1 y1 x2 y2
+          odb::dbBox_create $via [$tech findLayer [lindex $fields 2]] $x1 $y1 $x2 $y2
+        }
       }
-    }
-    rect {
-      $encoder addRect {*}[lrange $fields 1 end]
-    }
-    "" {
-    }
-    default {
-      error "eco-route: cannot read '$line' in $work/wires.txt"
+      net {
+        if { $net ne "NULL" } {
+          $encoder end
+        }
+        set net [$block findNet [lindex $fields 1]]
+        set wire [$net getWire]
+        if { $wire ne "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+        $encoder begin [odb::dbWire_create $net]
+      }
+      path {
+        set layer [$tech findLayer [lindex $fields 1]]
+        if { [lindex $fields 2] eq "-" } {
+          $encoder newPath $layer ROUTED
+        } else {
+          set rule [$block findNonDefaultRule [lindex $fields 2]]
+          if { $rule eq "NULL" } {
+            set rule [$tech findNonDefaultRule [lindex $fields 2]]
+          }
+          $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+        }
+      }
+      point {
+        $encoder addPoint {*}[lrange $fields 1 end]
+      }
+      via {
+        set name [lindex $fields 1]
+        set tech_via [$tech findVia $name]
+        if { $tech_via ne "NULL" } {
+          $encoder addTechVia $tech_via
+        } else {
+          $encoder addVia [$block findVia $name]
+        }
+      }
+      rect {
+        $encoder addRect {*}[lrange $fields 1 end]
+      }
+      "" {
+      }
+      default {
+        error "eco-route: cannot read '$line' in $work/wires.txt"
+      }
     }
   }
-}
-close $stream
-if { $net ne "NULL" } {
-  $encoder end
-}
-step "wiring of [llength $patch_names] nets copied, $added_vias vias added"
+  close $stream
+  if { $net ne "NULL" } {
+    $encoder end
+  }
+  step "wiring of [llength $patch_names] nets copied, $added_vias vias added"
 
-# Compare every net with the input
-# Only the listed nets may differ, each of them must, and their wiring must
-# equal the scratch session's.
-write_def $work/output.def
-run_logged $work/compare.log python3 $eco_def compare $work/input.def $work/output.def \
-  $nets_file $work/routed.def
-set stream [open $work/compare.log]
-set log [read $stream]
-close $stream
-if { ![regexp {(\d+) rerouted, (\d+) listed} $log -> rerouted listed] } {
-  error "eco-route: the comparison gives no count of rerouted nets"
+  # Compare every net with the input
+  # Only the listed nets may differ, each of them must, and their wiring must
+  # equal the scratch session's.
+  write_def $work/output.def
+  run_logged $work/compare.log python3 $eco_def compare $work/input.def $work/output.def \
+    $nets_file $work/routed.def
+  set stream [open $work/compare.log]
+  set log [read $stream]
+  close $stream
+  if { ![regexp {(\d+) rerouted, (\d+) listed} $log -> rerouted listed] } {
+    error "eco-route: the comparison gives no count of rerouted nets"
+  }
+  if { $rerouted != [llength $patch_names] } {
+    error "eco-route: $rerouted nets rerouted, [llength $patch_names] listed"
+  }
+  step "$rerouted nets rerouted, as listed"
+
+  # Check the spliced database with the router's rules
+  set report $work/check_$pass.rpt
+  file delete -force $report
+  drt::check_drc -output_file $report
+  set patch_markers 0
+  set other_markers 0
+  set type ""
+  set sources {}
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set stream [open $keepouts a]
+  foreach line $lines {
+    if { [regexp {^\s*violation type: (.*)$} $line -> type] } {
+      set sources {}
+      continue
+    }
+    if { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
+      continue
+    }
+    if { ![regexp {^\s*bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \) on Layer (\S+)} \
+           $line -> x1 y1 x2 y2 layer] } {
+      continue
+    }
+    set on_patch 0
+    foreach source $sources {
+      if { [regexp {^net:(.+)$} $source -> name] && $name in $patch_names } {
+        set on_patch 1
+      }
+    }
+    if { !$on_patch } {
+      incr other_markers
+      puts "eco-route: pass $pass, $type on $layer at ($x1, $y1) between $sources"
+      continue
+    }
+    incr patch_markers
+    set margin [[$tech findLayer $layer] getSpacing]
+    set dbu [$block getDbUnitsPerMicron]
+    puts $stream [format "%s %d %d %d %d" $layer \
+      [expr { round($x1 * $dbu) - $margin }] [expr { round($y1 * $dbu) - $margin }] \
+      [expr { round($x2 * $dbu) + $margin }] [expr { round($y2 * $dbu) + $margin }]]
+    puts "eco-route: pass $pass, $type on $layer at ($x1, $y1) between $sources"
+  }
+  if { [llength [lsearch -all -regexp $lines {violation type:}]] != $patch_markers + $other_markers } {
+    error "eco-route: cannot read every marker of $report"
+  }
+  close $stream
+  step "pass $pass: $patch_markers markers on patch nets, $other_markers others, in $report"
+  if { $other_markers != 0 } {
+    error "eco-route: $other_markers markers name no patch net, see $report"
+  }
+  if { $patch_markers == 0 } {
+    break
+  }
+  if { $pass == $passes } {
+    error "eco-route: $patch_markers markers on patch nets after $passes passes, see $report"
+  }
 }
-if { $rerouted != [llength $patch_names] } {
-  error "eco-route: $rerouted nets rerouted, [llength $patch_names] listed"
-}
-step "$rerouted nets rerouted, as listed"
 
 # Report antenna violations
 # A metal-only change cannot add diodes, so these are reported, not mended.

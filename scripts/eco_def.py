@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """DEF text work of the metal-only ECO route stage (flow/eco_route.tcl).
 
-hold INPUT.def NETS RULES SCRATCH.def
+hold INPUT.def NETS RULES SCRATCH.def [KEEPOUTS]
     Write the scratch DEF: every net not listed becomes a special net whose
     wires are special wires of the same shapes, and the listed nets keep
-    their connections without wiring.
+    their connections without wiring. KEEPOUTS lists layer blockages, one
+    'LAYER x1 y1 x2 y2' in database units a line.
 wires ROUTED.def NETS WIRES
     Write the listed nets' wiring, and the definitions of the block vias that
     it uses, as one command a line for the wire encoder.
@@ -285,7 +286,22 @@ def special_paths(rectangle):
             + special_paths((layer, x1 + 1, y1, x2, y2)))
 
 
-def hold(input_def, nets_file, rules_file, scratch_def):
+def read_keepouts(path, rules):
+    """Read layer blockages as DEF blockage entries."""
+    entries = []
+    for number, line in enumerate(read_lines(path), start=1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 5 or not re.fullmatch(r"\w+", fields[0]) \
+                or not all(re.fullmatch(r"-?\d+", value) for value in fields[1:]):
+            raise DefError(f"{path}:{number}: cannot read '{line}'")
+        layer, x1, y1, x2, y2 = fields
+        entries.append(f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;")
+    return entries
+
+
+def hold(input_def, nets_file, rules_file, scratch_def, keepouts_file=None):
     design = Design(input_def)
     rules = Rules(rules_file)
     patch = read_names(nets_file)
@@ -322,6 +338,8 @@ def hold(input_def, nets_file, rules_file, scratch_def):
                 if extra > 0:
                     guards.append(f"    - LAYER {layer} + DESIGNRULEWIDTH {rules.width[layer]} "
                                   f"RECT ( {x1 - extra} {y1 - extra} ) ( {x2 + extra} {y2 + extra} ) ;")
+    keepouts = read_keepouts(keepouts_file, rules) if keepouts_file else []
+    guards.extend(keepouts)
     output = []
     begin_nets, end_nets = design.sections["NETS"]
     skip_until = -1
@@ -362,7 +380,8 @@ def hold(input_def, nets_file, rules_file, scratch_def):
     with open(scratch_def, "w") as text:
         text.write("\n".join(output) + "\n")
     print(f"eco_def: {len(design.nets) - len(patch)} nets held as special nets with {shapes} "
-          f"shapes and {len(guards)} rule guards, {len(patch)} nets left to route")
+          f"shapes, {len(guards) - len(keepouts)} rule guards and {len(keepouts)} keep-outs, "
+          f"{len(patch)} nets left to route")
 
 
 def wires(routed_def, nets_file, wires_file):
@@ -484,7 +503,7 @@ def compare(before_def, after_def, nets_file, routed_def=None):
 
 
 def main():
-    commands = {"hold": (hold, (4,)), "wires": (wires, (3,)), "compare": (compare, (3, 4))}
+    commands = {"hold": (hold, (4, 5)), "wires": (wires, (3,)), "compare": (compare, (3, 4))}
     if len(sys.argv) < 2 or sys.argv[1] not in commands \
             or len(sys.argv) - 2 not in commands[sys.argv[1]][1]:
         sys.exit(__doc__)
