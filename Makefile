@@ -140,7 +140,7 @@ $(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
 # a failed step stops those alone. Each step writes a log of its own under
 # build/ci, which is printed when the step ends.
 CI_LOGS = build/ci
-CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal rsqrt function gating eco-vectors eco-function \
+CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal rsqrt function gating eco-vectors eco-function eco-lockstep \
 	synth xprop place early synth-1106 place-1106 early-1106 pins floorplan scan negative)
 
 .PHONY: ci-summary $(CI_STEPS)
@@ -162,7 +162,8 @@ ci:
 # take 5 each, beside the function sign-off's 5. The gating bench's spoiled
 # copies take 2 of those 5 once the function sign-off ends, and the FAULT
 # register change's function sign-off the other 3. The patched copy and its
-# cases take one thread for a few seconds. Once the blocks are placed, the
+# cases take one thread for a few seconds, and the lock-step run of the
+# change two for about half a minute. Once the blocks are placed, the
 # early sign-offs' 4 and 2, the pin check's 1, the floorplan check's 1, the
 # scan flush's 2 and the checks on spoiled inputs share the machine. The early
 # sign-off audits its two modes side by side only from 4 threads on. The
@@ -179,6 +180,7 @@ ci-gating: CI_COMMAND = scripts/gating_negative.sh
 ci-eco-vectors: CI_COMMAND = $(MAKE) -j1 eco-source eco-vectors
 ci-eco-function: CI_COMMAND = signoff run signoff/mxu_eco.toml --only lock,design,bench,mutants,coverage -j 3 \
 	--out build/signoff/ci-eco-function
+ci-eco-lockstep: CI_COMMAND = $(MAKE) -j1 eco-lockstep ECO_WORK=build/eco-lockstep
 ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=5
 ci-xprop: CI_COMMAND = COLUMNS=$(COLUMNS) scripts/xprop.sh $(RESULTS)/1_2_yosys.v
 ci-place: CI_COMMAND = $(MAKE) -j1 place NUM_CORES=5
@@ -525,7 +527,7 @@ ECO_VECTORS = $(ECO_WORK)/vectors
 eco-source:
 	@echo "eco-source: copying the frozen sources to $(ECO_SOURCE)"
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/scripts
+	mkdir -p $(ECO_SOURCE)/scripts $(ECO_WORK)
 	cp -r rtl tb tests model design.json design_1106.json $(ECO_SOURCE)/
 	cp scripts/grade_design.py $(ECO_SOURCE)/scripts/
 	rm -rf $(ECO_SOURCE)/model/__pycache__
@@ -571,6 +573,16 @@ BASE_RESULTS = $(WORK)/results/asap7/mxu/$(BASE_VARIANT)
 SPARE_TYPES = NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R INVx1_ASAP7_75t_R AO21x1_ASAP7_75t_R \
 	OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2xp5_ASAP7_75t_R BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
 ECO_DELTA = $(ECO_SOURCE)/rtl/mxu_fault.sv eco/fault_delta.sv
+
+# Run the frozen RTL and the patched copy in lock step on random stimulus,
+# and fail on any port difference but the FAULT and ID reads
+# (tests/lockstep/run.sh). LOCKSTEP_CYCLES and LOCKSTEP_SEEDS set the length.
+LOCKSTEP_CYCLES ?= 1000000
+LOCKSTEP_SEEDS ?= 1
+
+.PHONY: eco-lockstep
+eco-lockstep:
+	tests/lockstep/run.sh $(ECO_WORK)/lockstep $(LOCKSTEP_CYCLES) $(LOCKSTEP_SEEDS)
 
 .PHONY: eco-metal eco-patch
 eco-patch: eco-source

@@ -27,7 +27,23 @@ for 19 million cycles, with no difference. Rows E1 to E7 come from a review
 of the spare cell plan of release 1.3 before the base's first full run,
 against the first metal change (the ``FAULT`` register) and a later one of
 the same size anywhere in the core. It worked the cases on the placed and
-clock-tree databases of the trial runs ``sp1`` and ``sp1_1106``.
+clock-tree databases of the trial runs ``sp1`` and ``sp1_1106``. Rows E8
+and E9 come from a review of the ``FAULT`` change against the requirements
+and *MXU interface*, before the change's second metal attempt. It read
+``mxu_fault.sv`` and every hunk of ``eco/fault.patch``, and worked drops at
+the edge of a clear, during and right after reset, in consecutive cycles
+and while ``valid`` is set, writes to ``STATUS`` against writes to
+``FAULT``, ``scan_en`` during operation and the tie cell of ``ID[8]``. It
+ran the frozen and the patched RTL in lock step with
+``tests/lockstep/run.sh`` for 35 million cycles over nine seeds, each from
+random power-up values that differ between the two copies, with 113,466
+resets of one to three cycles, 19,325 ``scan_en`` pulses, ``op_valid``
+during reset and random data on idle ports. No port differed but the
+``FAULT`` reads and ``ID[8]``. The run compared 1,494,077 ``FAULT`` reads
+with a reference of the rule of *MXU interface*, 96,269 of them after a
+drop taken at the edge of a clear, and 598,335 ``ID`` reads. Five changed
+copies, among them one that loses a drop at the edge of a clear and one
+that keeps ``FAULT`` over reset, each failed the run.
 
 .. list-table::
    :header-rows: 1
@@ -530,3 +546,24 @@ clock-tree databases of the trial runs ``sp1`` and ``sp1_1106``.
        judges supplies, ``dont_touch`` and open outputs, and the areas are
        recomputed.
      - The ECO's sign-off with ``[frozen]``.
+   * - E8
+     - An operation presented in cycle *t* is dropped, and a write to
+       ``FAULT`` is accepted in cycle *t + 5*. *MXU interface* recorded the
+       drop at the edge at which ``STATUS`` sets, which it let lie anywhere
+       up to a read 16 cycles later. The RTL records it at edge *t + 2* and
+       reads 0 after the clear, while a design that records it later reads
+       the drop, and both met the page.
+     - medium
+     - *MXU interface*, section Metal change, now gives edge *t + 2*, so a
+       write accepted in cycle *u* keeps the drop of an operation presented
+       in cycle *u - 1* or later and clears one presented earlier.
+     - ``make eco-lockstep``, whose reference records at edge *t + 2*, and
+       the ``fault`` case.
+   * - E9
+     - ``make eco-source`` with ``ECO_WORK`` outside ``build/eco`` stopped in
+       ``scripts/eco_design.py`` for want of the folder. The default layout
+       hid it, since ``build/eco/src`` lies inside ``build/eco``.
+     - low
+     - The target creates ``ECO_WORK``.
+     - ``make eco-lockstep``, which makes its copy under a folder of its
+       own, in CI.

@@ -310,12 +310,15 @@ Bits       Field        Meaning
 ``[15]``   ``valid``    1 while the other fields hold a dropped operation
 =========  ===========  ==============================================================
 
-A drop is recorded at the edge at which it sets ``overrun`` or ``illegal`` in
+The drop of an operation presented in cycle *t* is recorded at edge
+*t + 2*, the edge at which it sets ``overrun`` or ``illegal`` in
 ``STATUS``, so a ``FAULT`` read presented 16 or more cycles after the
 operation sees it. While ``valid`` is set, later drops leave ``FAULT``
-unchanged. A write to ``FAULT`` clears it, whatever the write data, and a
-drop at the same edge as that write is recorded, as in ``STATUS``. A write
-to ``FAULT`` leaves ``STATUS`` unchanged, and a write to ``STATUS`` leaves
+unchanged. A write to ``FAULT`` accepted in cycle *u* clears it at edge
+*u + 1*, whatever the write data, and a drop recorded at that edge stays,
+as in ``STATUS``. So the write keeps the drop of an operation presented in
+cycle *u - 1* or later and clears one presented earlier. A write to
+``FAULT`` leaves ``STATUS`` unchanged, and a write to ``STATUS`` leaves
 ``FAULT`` unchanged. Reset clears ``FAULT``.
 
 A register write takes effect for every operation presented in cycle *t + 1*

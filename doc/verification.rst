@@ -506,6 +506,29 @@ Reset of five cycles with a rule drop held and   0
 two drops in the two cycles before it
 ===============================================  ===========================================================
 
+Lock-step run
+~~~~~~~~~~~~~
+
+``make eco-lockstep`` runs the frozen RTL and the patched copy side by side
+in one Verilator bench, ``tests/lockstep/mxu_lockstep_tb.sv``, on the same
+random stimulus. It presents legal and illegal operations, register reads
+and writes of every address, resets of one to three cycles at random times,
+``op_valid`` during reset, ``scan_en`` pulses and random data on idle
+ports. Each copy starts from random power-up values of its own. Every
+output port must be equal in every cycle, except ``reg_rdata`` of a
+``FAULT`` read and bit 8 of an ``ID`` read. Each ``FAULT`` read of the
+patched copy is also compared with a reference of the rule of *MXU
+interface*, and each ``ID`` read with ``0x4D58_0104``. The script
+``tests/lockstep/run.sh`` builds the bench, runs each seed and prints
+``lockstep: PASS`` with the cycles and reads compared. A run shorter than
+100,000 cycles may miss some of the cases that the bench counts, and a
+longer run that never reaches one of them fails.
+
+``LOCKSTEP_CYCLES`` and ``LOCKSTEP_SEEDS`` set the length. CI runs one
+seed of one million cycles. The review of the change ran 35 million cycles
+over nine seeds, and five changed copies of the patched RTL each made the
+run fail (*MXU design review*, row E8).
+
 Cases of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,9 @@
+// Tie-high cell TIEHIx1_ASAP7_75t_R for zero-delay simulation
+
+module TIEHIx1_ASAP7_75t_R (
+  output H
+);
+
+  assign H = 1'b1;
+
+endmodule
