@@ -190,17 +190,30 @@ est::set_parasitics_src placement
 repair_design -slew_margin 10 -verbose
 report_slew "round $round, after slew repair"
 
-# Repair setup and hold, keeping the input if a later round stops
+# Repair setup and hold
 # A later round's rebuffering can stop with RSZ-0074 on a net whose global
-# route the round before rebuilt (review row C10). Run b14f stopped so in
-# round 2, with round 1's database at +11.4 ps of setup and +10.1 ps of hold.
-if { [catch { repair_timing -setup -hold -verbose \
-        -setup_margin $::env(MXU_ECO_SETUP_MARGIN) \
-        -hold_margin $::env(MXU_ECO_HOLD_MARGIN) } message] } {
+# route the round before rebuilt (review row C10). Runs b14f and b15f
+# stopped so in round 2, with round 1's database short of the setup and
+# hold goals. Such a round ends with a retry file, and make runs it again
+# with MXU_ECO_SKIP_BUFFERING set, so that it sizes and swaps pins but
+# neither rebuffers nor clones. A retry that stops too keeps its input.
+set options [list -setup -hold -verbose -setup_margin $::env(MXU_ECO_SETUP_MARGIN) \
+  -hold_margin $::env(MXU_ECO_HOLD_MARGIN)]
+set retry [expr { [info exists ::env(MXU_ECO_SKIP_BUFFERING)] && $::env(MXU_ECO_SKIP_BUFFERING) }]
+if { $retry } {
+  lappend options -skip_buffering -skip_gate_cloning
+  puts "ECO: round $round again, without rebuffering or cloning"
+}
+if { [catch { repair_timing {*}$options } message] } {
   if { $round == 1 || ![string match *RSZ-0074* $message] } {
     error $message
   }
-  puts "ECO: round $round stopped in repair ($message), keeping its input"
+  if { !$retry } {
+    puts "ECO: round $round stopped in repair ($message), to be run again"
+    close [open $output.retry w]
+    exit 1
+  }
+  puts "ECO: round $round stopped in repair again ($message), keeping its input"
   file copy -force $odb_file $output.odb
   file copy -force $sdc_file $output.sdc
   file copy -force $spef $output.spef

@@ -92,13 +92,63 @@ close $stream
 write_def $work/input.def
 step "wrote $work/input.def"
 
-# Route, splice and check until the router's rules hold on the whole block
+# Route, splice and check until no marker names a patch net
 # The scratch session holds other nets as special wiring. On run b14-metal
 # the router kept no corner spacing to those wires there, and the sign-off
 # found 42 corner spacing markers between patch and held wires. Each pass
-# checks the spliced database with the router's own rules and puts a layer
+# checks the spliced database with the router's rule check and puts a layer
 # blockage over each marker that names a patch net, and the next pass
-# routes the patch around it.
+# routes the patch around it. The rule check also marks shapes of the base
+# that the router and the sign-off accept, 267 on the routed base of run
+# b15, so markers that name no patch net are counted and left.
+# Find the boxes to check: the pins' box of each patch net, grown by 3 um,
+# with overlapping boxes merged
+proc boxes_overlap { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr { $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2 }]
+}
+set margin [expr { 3 * [$block getDbUnitsPerMicron] }]
+set check_boxes {}
+foreach name $patch_names {
+  set xs {}
+  set ys {}
+  set net [$block findNet $name]
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set box [list [expr { [tcl::mathfunc::min {*}$xs] - $margin }] \
+    [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
+    [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
+  set merged 1
+  while { $merged } {
+    set merged 0
+    set kept {}
+    foreach other $check_boxes {
+      if { [boxes_overlap $box $other] } {
+        lassign $box x1 y1 x2 y2
+        lassign $other ox1 oy1 ox2 oy2
+        set box [list [expr { min($x1, $ox1) }] [expr { min($y1, $oy1) }] \
+          [expr { max($x2, $ox2) }] [expr { max($y2, $oy2) }]]
+        set merged 1
+      } else {
+        lappend kept $other
+      }
+    }
+    set check_boxes $kept
+  }
+  lappend check_boxes $box
+}
+set stream [open $work/check_boxes.txt w]
+puts $stream [join $check_boxes "\n"]
+close $stream
+step "[llength $check_boxes] boxes around the patch nets to check"
+
 set keepouts $work/keepouts.txt
 file delete -force $keepouts
 close [open $keepouts w]
@@ -224,17 +274,23 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   }
   step "$rerouted nets rerouted, as listed"
 
-  # Check the spliced database with the router's rules
+  # Check the spliced database with the router's rules around the patch
   set report $work/check_$pass.rpt
   file delete -force $report
-  drt::check_drc -output_file $report
+  write_db $work/spliced.odb
+  set ::env(ECO_CHECK_ODB) $work/spliced.odb
+  set ::env(ECO_CHECK_BOXES) $work/check_boxes.txt
+  set ::env(ECO_CHECK_REPORT) $report
+  step "pass $pass: checking [llength $check_boxes] boxes, log in $work/check.log"
+  run_logged $work/check.log openroad -exit -no_init -no_splash -threads $threads \
+    [file join $script_dir eco_route_check.tcl]
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
   set patch_markers 0
   set other_markers 0
   set type ""
   set sources {}
-  set stream [open $report]
-  set lines [split [read $stream] "\n"]
-  close $stream
   set stream [open $keepouts a]
   foreach line $lines {
     if { [regexp {^\s*violation type: (.*)$} $line -> type] } {
@@ -244,7 +300,8 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
     if { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
       continue
     }
-    if { ![regexp {^\s*bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \) on Layer (\S+)} \
+    set number {\s*([-0-9.]+)\s*}
+    if { ![regexp "^\\s*bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)" \
            $line -> x1 y1 x2 y2 layer] } {
       continue
     }
@@ -256,7 +313,6 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
     }
     if { !$on_patch } {
       incr other_markers
-      puts "eco-route: pass $pass, $type on $layer at ($x1, $y1) between $sources"
       continue
     }
     incr patch_markers
@@ -271,10 +327,7 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
     error "eco-route: cannot read every marker of $report"
   }
   close $stream
-  step "pass $pass: $patch_markers markers on patch nets, $other_markers others, in $report"
-  if { $other_markers != 0 } {
-    error "eco-route: $other_markers markers name no patch net, see $report"
-  }
+  step "pass $pass: $patch_markers markers on patch nets, $other_markers on other nets, in $report"
   if { $patch_markers == 0 } {
     break
   }
