@@ -97,10 +97,11 @@ step "wrote $work/input.def"
 # the router kept no corner spacing to those wires there, and the sign-off
 # found 42 corner spacing markers between patch and held wires. Each pass
 # checks the spliced database with the router's rule check and puts a layer
-# blockage two tracks wider than each marker that names a patch net on all
-# sides, and the next pass routes the patch around it. With the layer's
-# spacing as the margin, the wires of a trial moved one track and met the
-# next held wire's corner. The rule check also marks shapes of the base
+# blockage, the layer's spacing wider than the marker on all sides, over
+# each marker that names a patch net, and the next pass routes the patch
+# around all blockages so far. A trial on run b15's routed base went from 33
+# markers to 8 and 2 in three passes. Blockages two tracks wider left the
+# router 12 violations that it could not mend. The rule check also marks shapes of the base
 # that the router and the sign-off accept, 267 on the routed base of run
 # b15, so markers that name no patch net are counted and left.
 # Find the boxes to check: the pins' box of each patch net, grown by 3 um,
@@ -154,7 +155,7 @@ step "[llength $check_boxes] boxes around the patch nets to check"
 set keepouts $work/keepouts.txt
 file delete -force $keepouts
 close [open $keepouts w]
-set passes 4
+set passes 6
 for { set pass 1 } { $pass <= $passes } { incr pass } {
   step "pass $pass: building the scratch DEF"
   run_logged $work/hold.log python3 $eco_def hold $work/input.def $nets_file \
@@ -318,7 +319,7 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
       continue
     }
     incr patch_markers
-    set margin [expr { 2 * [[$tech findLayer $layer] getPitch] }]
+    set margin [[$tech findLayer $layer] getSpacing]
     set dbu [$block getDbUnitsPerMicron]
     puts $stream [format "%s %d %d %d %d" $layer \
       [expr { round($x1 * $dbu) - $margin }] [expr { round($y1 * $dbu) - $margin }] \
