@@ -101,6 +101,10 @@ b14         6c83118   GDS, two ECO        +25.0      0            +6.8    none  
 b14m        33d5f2e   metal change        -896.6     -10,400      n/a     none       n/a    8,770.9      ``signoff_release13.rst``
 b14f        6c83118   global route        -43.5      -965.5       +9.3    none       n/a    8,770.9      ``signoff_release13.rst``
 b14f        6c83118   ECO round 1         +11.4      0            +10.1   none       n/a    8,770.9      ``signoff_release13.rst``
+b15         d7c876f   clock tree          -0.9       -1.1         +9.7    n/a        n/a    8,770.9      ``signoff_release13.rst``
+b15         d7c876f   global route        -4.5       -4.5         +8.1    none       n/a    8,770.9      ``signoff_release13.rst``
+b15         d7c876f   GDS, three ECO      +18.8      0            +11.0   none       0      8,770.9      ``signoff_release13.rst``
+                      rounds, sign-off
                       rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 

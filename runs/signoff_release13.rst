@@ -128,3 +128,54 @@ cyan. The patch's 131 nets and their 10 um windows, and the spares used and
 left, are in ``runs/eco_patch_base_metal.rst``, written by
 ``scripts/eco_report.py``. The wires of the patch occupy 31 windows of
 10 um, and the sign-off's DRC sample held 9 of them.
+
+Base at 983.04 MHz, run b15
+---------------------------
+
+Run ``b15`` built the 983.04 MHz base again with ``make signoff-base`` on a
+fresh clone of commit ``d7c876f`` with an empty ``build/``, at the pinned 7
+threads. That commit gives each spare group a ``BUFx4f`` clock tap under
+four ``BUFx24`` regional taps with no tree below, and runs three timing ECO
+rounds. The clock trunk reported the taps and the balancing padded the
+four regional taps with 3 to 8 delay buffers each::
+
+   Clock trunk: spare tap 0 at (18.8, 82.7) drives 6 spare group taps
+   Clock balance: clk_spare_tap_011175 arrives 175.7 to 187.1 ps, 8 delay buffers
+   Clock balance: latest arrival 360.8 ps, 51 branches padded with 171 buffers
+
+The tree stage ended at -0.9 ps of setup at the slow corner and global
+routing at -4.5 ps. The ECO's first round reached +11.9 ps, the second
++18.8 ps, and the third found the goals met and passed its input on::
+
+   ECO, round 2, rerouted, slow corner: setup WNS 18.8 ps TNS 0.0 ps; hold WNS 16.4 ps TNS 0.0 ps;
+   ECO, round 2, rerouted, fast corner: setup WNS 247.5 ps TNS 0.0 ps; hold WNS 11.0 ps TNS 0.0 ps;
+   ECO: round 3, the input meets the goals and passes on unchanged
+   route-check: no violation in build/flow/results/asap7/mxu/base_eco/6_final.odb
+
+The sign-off of ``make signoff-base`` failed one item only, the pending row
+of the spare clock slew, which nothing failed any more::
+
+   FAIL  clocks       10 of 11 items passed, 848 s
+           fail pending/slew/*: nothing fails under the pending row mxu:clocks:slew/*: remove the row
+
+With the row removed, ``signoff run signoff/mxu.toml -D variant=base_eco
+-j 7 --record`` ran again on the same database and gave SIGNOFF PASS with
+27 checks, and wrote its figures to ``runs/signoff.csv``. Every own check
+of ``scripts/signoff_all.sh`` passed::
+
+   SIGNOFF PASS mxu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+==================================  ======================
+Figure                              Base ``b15``
+==================================  ======================
+Setup slack, SS, TT, FF (ps)        +18.8, +182.6, +245.9
+Hold slack, SS, TT, FF (ps)         +16.4, +12.6, +11.0
+Power at the workload, TT           96.40 mW
+Worst clock slew at a register      36.95 ps
+Insertion, skew, SS (own report)    325.2, 68.5 ps
+Insertion, skew, FF (own report)    226.1, 54.7 ps
+Fill, channels and band quarters    55.3% to 58.7%
+SLVT share                          18.0%
+Spare cells                         638 in 22 groups, 0 in use
+==================================  ======================
+
