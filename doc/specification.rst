@@ -699,3 +699,36 @@ clock, so the change adds no clock gate to the RTL.
 ``ID[8]`` comes from ``mxu_revision_bit_set``, a module of the same shape as
 ``mxu_revision_bit`` built on a ``TIEHIx1``. In metal the change moves the net
 of the base's ``TIELOx1`` of bit 8 to a spare ``TIEHIx1``.
+
+Metal change flow
+~~~~~~~~~~~~~~~~~
+
+``make eco-metal`` makes the change on the signed-off base database in
+these steps. No cell is added, moved or resized.
+
+#. Yosys maps ``eco/fault_delta.sv``, the added logic between the base's
+   nets, onto a Liberty of the spare types alone.
+   ``scripts/eco_compare.py`` checks that the patched RTL's synthesis adds
+   exactly those registers.
+#. ``flow/eco_metal.tcl`` places the patch cells by their connections and
+   takes the nearest free spare for each, the taps on the operation register
+   first, so that each tap stands next to its source.
+#. It then estimates the load of every changed net, 0.6 fF a pin and
+   0.2 fF an um of its pins' half perimeter. A net whose load exceeds what
+   its driver takes at 280 ps of output transition at the slow corner gets
+   a spare buffer next to the driver. A base net gets one when its patch
+   loads add more than 6 fF. A buffer is a ``BUFx2``, or an ``OA21x2`` or
+   ``AO21x1`` with its three inputs on the net. The nets go heaviest first,
+   since the groups at the register block run short of buffers.
+#. ``flow/eco_route.tcl`` routes only the changed nets in a scratch
+   session, in which every other net is special wiring of the same shapes,
+   and copies their wires into the database. The router keeps no corner
+   spacing to special wiring, so the stage checks the changed database with
+   the router's rule check around the patch, blocks the layer over each
+   marker that names a patch net, and routes again, up to six passes. It
+   stops if any other net changed or a marker stays.
+#. ``make route-check`` recounts the router's violations, and the flow
+   writes the final report and the GDS.
+
+The sign-off configuration of the change holds the base's database under
+``[frozen]``, with no exception.

@@ -92,8 +92,23 @@ while { [gets $boundary line] >= 0 } {
       set bterm [$block findBTerm $object]
       set net [$bterm getNet]
       set loads [$net getITerms]
-      dict set port_nets $port $net
       dict set port_locations $port [inst_centre [[lindex $loads 0] getInst]]
+
+      # Take the port buffer's output, so that no patch logic meets the port
+      # Run b15-metal joined the rst_n port itself, and the sign-off's port
+      # buffer check failed.
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] } {
+              set net [$output getNet]
+            }
+          }
+          break
+        }
+      }
+      dict set port_nets $port $net
     }
     d_in {
       set inst [find_register $object]
