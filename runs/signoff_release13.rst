@@ -122,12 +122,9 @@ SLVT share                          17.9%           not run
 Sign-off verdict                    FAIL (clocks)   FAIL (5 checks)
 ==================================  ==============  ==============
 
-The picture ``runs/release13_metal.png`` shows the metal change's database
-with the free spare groups in gold and the spares that the change uses in
-cyan. The patch's 131 nets and their 10 um windows, and the spares used and
-left, are in ``runs/eco_patch_base_metal.rst``, written by
-``scripts/eco_report.py``. The wires of the patch occupy 31 windows of
-10 um, and the sign-off's DRC sample held 9 of them.
+The patch's 131 nets occupied 31 windows of 10 um, and the sign-off's DRC
+sample held 9 of them. The patch report and the picture of this attempt
+were replaced by those of run ``b15-metal``.
 
 Base at 983.04 MHz, run b15
 ---------------------------
@@ -179,3 +176,75 @@ SLVT share                          18.0%
 Spare cells                         638 in 22 groups, 0 in use
 ==================================  ======================
 
+Metal change at 983.04 MHz, run b15-metal
+-----------------------------------------
+
+Run ``b15-metal`` made the second attempt of the change on ``b15``'s
+signed-off database with ``make signoff-metal`` of commit ``637c388``,
+which differs from ``d7c876f`` in the metal change's scripts, the ECO's
+retry, the pending list and documents. The patch netlist was the first
+attempt's, 93 cells. The change then put 12 spare buffers in front of the
+nets whose estimated load exceeded their driver's budget, heaviest first,
+and left six nets of 7.4 to 15.0 fF unbuffered, since no free buffer stood
+near their drivers::
+
+   ECO: eco_fault_net_42, 10 loads of 25.3 fF against 6.6 fF, buffered at spare_register_block_buf_1
+   ECO: eco_fault_net_54, 1 loads of 9.2 fF against 6.6 fF, no free buffer within 21.6 um
+   ECO: 12 spare buffers in front of heavy loads
+
+The route stage needed four passes until no marker of the router's rule
+check named a patch net. The 40 markers on other nets are the base's own,
+which the check also reports on the routed base::
+
+   eco-route: 6:06 pass 1: 33 markers on patch nets, 40 on other nets
+   eco-route: 11:53 pass 2: 8 markers on patch nets, 40 on other nets
+   eco-route: 17:55 pass 3: 1 markers on patch nets, 40 on other nets
+   eco-route: 24:23 pass 4: 0 markers on patch nets, 40 on other nets
+   eco_def: 77717 nets compared, 143 rerouted, 143 listed, 0 others changed, 0 vias added
+   route-check: no violation in build/eco/base_metal/routed.odb
+
+The sign-off of ``signoff/mxu_eco.toml`` passed 26 checks, among them
+``frozen`` (7 of 7 items, ``nets_rerouted`` 143, the patch's own nets),
+``routing`` and ``drc``, which the first attempt failed, ``equiv`` against
+the patched RTL, ``lvs``, ``gatesim``, ``clocks`` and ``power``. It failed
+``slack`` and ``electrical``::
+
+   fail setup/func/SS: -0.29397 ns (at least 0), rst_n to spare_register_block_sdfh_4/D; 15 of 19888 endpoints miss
+   fail setup/func/TT: -0.012738 ns (at least 0), rst_n to spare_register_block_sdfh_4/D; 1 of 19888 endpoints miss
+   fail slew/func/SS: 1 pins over; worst spare_register_block_oa21_2/A2 0.4176 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The worst path leaves ``rst_n`` at its 400 ps input budget and passes ten
+spare gates in three groups (``register_block``, ``band_1_0`` and
+``band_0_1``) before the ``FAULT`` flop's ``D``. The reset term enters at
+the first gate of the write decode, as in the RTL, so the mapping puts it
+at the greatest depth. The spare liberty that the mapping reads has areas
+and no delays, so ``abc -D`` changed nothing in a trial. The change joined
+the ``rst_n`` port itself, where the base has only port buffers. Commit
+``a02a4e6`` takes the port buffer's output instead. The ``[frozen]``
+figures count one cell added and one removed. The two databases hold the
+same 171,205 instances with the same masters, compared by name, so the
+count most likely reflects the revision tie swap, where the base's
+``TIELOx1`` of bit 8 loses its net and the spare ``TIEHIx1`` gains it. That
+reading was not checked against the sign-off.
+
+==================================  ======================  ======================
+Figure                              Base ``b15``            Metal change
+==================================  ======================  ======================
+Setup slack, SS, TT, FF (ps)        +18.8, +182.6, +245.9   -294.0, -12.7, +144.5
+Hold slack, SS, TT, FF (ps)         +16.4, +12.6, +11.0     +16.8, +12.6, +5.8
+Power at the workload, TT           96.40 mW                96.41 mW
+Worst clock slew at a register      36.95 ps                36.99 ps
+Nets rerouted                       none                    143, all the patch's
+Spares in use                       0                       106, the revision tie
+                                                            among them
+Sign-off verdict                    PASS                    FAIL (slack,
+                                                            electrical)
+==================================  ======================  ======================
+
+The picture ``runs/release13_metal.png`` shows ``b15-metal``'s database
+with the free spare groups in gold and the spares that the change uses in
+cyan. The patch report ``runs/eco_patch_base_metal.rst``, written by
+``scripts/eco_report.py``, lists the spares used and left by region and
+type, the patch's nets and their windows of 10 um, and which of those the
+sign-off's DRC sampled.
