@@ -20,17 +20,27 @@ module mxu_fault_delta (
 );
 
   logic        accept;
-  logic        write_enable;
-  logic        read_enable;
   logic        fault_selected;
+  (* keep *) logic clear_request;
+  (* keep *) logic read_request;
+  logic        clear;
+  logic        read_select;
   logic [6:0]  drop_operation;
   logic [15:0] fault;
 
   // Decode the register request as the base does
   assign accept         = ~request_n & accepted_n & accepted_twice_n;
-  assign write_enable   = accept & ~write_n & rst_n;
-  assign read_enable    = accept & write_n & rst_n;
   assign fault_selected = address_n == ~6'h03;
+
+  // Gate with rst_n last
+  // rst_n arrives late, at its input budget. Mapped from one expression,
+  // rst_n came first in a chain of ten spare gates to the FAULT flops and
+  // missed setup by 294 ps (run b15-metal). Kept wires end the decode
+  // before it, so that the mapping cannot move rst_n to its start.
+  assign clear_request = accept & ~write_n & fault_selected;
+  assign read_request  = accept & write_n & fault_selected & reset_n;
+  assign clear         = clear_request & rst_n;
+  assign read_select   = read_request & rst_n;
 
   // Take the dropped operation with the event registers
   always_ff @(posedge clock) begin
@@ -43,11 +53,11 @@ module mxu_fault_delta (
     .drop_operation (drop_operation),
     .event_overrun  (~event_overrun_n),
     .event_illegal  (~event_illegal_n),
-    .clear          (write_enable & fault_selected),
+    .clear          (clear),
     .fault          (fault)
   );
 
   // Add FAULT to the read data of address 0x03
-  assign read_next = read_base | ({16{reset_n & read_enable & fault_selected}} & fault);
+  assign read_next = read_base | ({16{read_select}} & fault);
 
 endmodule
