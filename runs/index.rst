@@ -106,6 +106,11 @@ b15         d7c876f   global route        -4.5       -4.5         +8.1    none  
 b15         d7c876f   GDS, three ECO      +18.8      0            +11.0   none       0      8,770.9      ``signoff_release13.rst``
                       rounds, sign-off
 b15m        637c388   metal change        -294.0     -2,301       +5.8    none       0      8,770.9      ``signoff_release13.rst``
+b15f        d7c876f   clock tree          -6.3       -8.7         +8.6    n/a        n/a    8,770.9      ``signoff_release13.rst``
+b15f        d7c876f   global route        -17.1      -264.8       +10.0   none       n/a    8,770.9      ``signoff_release13.rst``
+b15f        d7c876f   ECO round 1,        +3.3       0            +2.8    none       n/a    8,770.9      ``signoff_release13.rst``
+                      round 2 stopped
+b15f        f32647e   ECO round 3         +25.0      0            +2.8    none       0      8,770.9      ``signoff_release13.rst``
                       rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
@@ -126,7 +131,9 @@ grade of run ``release11`` (variant ``release11_1106``). ``sp1f`` and
 of ``b13`` crashed in both grades. ``b14f`` is the 1,105.92 MHz grade of
 ``b14``, and ``b14m`` is the metal change on ``b14``'s database, whose
 figures are the sign-off's. ``b15m`` is the second attempt of the metal
-change, on ``b15``'s database, with the sign-off's figures. Their slack comes from the flow's own constraints, which
+change, on ``b15``'s database, with the sign-off's figures. ``b15f`` is
+the 1,105.92 MHz grade of ``b15``, whose ECO stage ran again at commit
+``f32647e``. Their slack comes from the flow's own constraints, which
 leave ``scan_en`` free. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and

@@ -176,6 +176,39 @@ SLVT share                          18.0%
 Spare cells                         638 in 22 groups, 0 in use
 ==================================  ======================
 
+Base at 1,105.92 MHz, run b15f
+------------------------------
+
+Run ``b15f`` built the 1,105.92 MHz base from the same commit ``d7c876f``
+with ``make signoff-base GRADE=1106``, side by side with ``b15``. The tree
+stage ended at -6.3 ps of setup at the slow corner and global routing at
+-17.1 ps. The ECO's first round reached +3.3 ps of setup and +2.8 ps of
+hold at the fast corner, and its second round stopped with RSZ-0074, as in
+``b14f``::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_085380_/Y' and net '_032931_' at grid (42465, 110295): found route to 1 pins, expected 6
+
+The run was stopped in its third round, which would have met the same
+stop. Commit ``f32647e`` runs such a round again without rebuffering or
+cloning, and the ECO stage of ``b15f`` was run again from its first round
+in the same clone at that commit, followed by the rest of
+``make signoff-base``. Beyond ``d7c876f`` that commit changes the ECO,
+the metal change's scripts, CI and documents, so every stage before the
+ECO stands as built::
+
+   ECO: round 2 stopped in repair (RSZ-0074), to be run again
+   ECO: round 2 again, without rebuffering or cloning
+   ECO, round 2, rerouted, slow corner: setup WNS 23.0 ps TNS 0.0 ps; hold WNS 11.2 ps TNS 0.0 ps;
+   ECO, round 2, rerouted, fast corner: setup WNS 211.6 ps TNS 0.0 ps; hold WNS 2.8 ps TNS 0.0 ps;
+   ECO, round 3, rerouted, slow corner: setup WNS 25.0 ps TNS 0.0 ps; hold WNS 11.2 ps TNS 0.0 ps;
+   ECO, round 3, rerouted, fast corner: setup WNS 211.6 ps TNS 0.0 ps; hold WNS 2.8 ps TNS 0.0 ps;
+   route-check: no violation in build/flow/results/asap7/mxu/base_1106_eco/6_final.odb
+
+The retry without rebuffering also inserts no hold buffer, so the second
+round left hold at the fast corner where the first had. The third round
+repaired it to +7.7 ps by its estimate, and after rerouting the flow read
++2.8 ps again.
+
 Metal change at 983.04 MHz, run b15-metal
 -----------------------------------------
 

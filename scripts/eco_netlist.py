@@ -58,6 +58,13 @@ def split_concatenation(text):
     return [part for part in parts if part.strip()]
 
 
+OUTPUT_PINS = ("Y", "QN", "Q", "H", "L")
+
+
+def master_is_flop(master):
+    return master.startswith(("DFF", "SDF"))
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
@@ -122,6 +129,28 @@ def main():
         root = find(bit)
         return preferred.get(root, root)
 
+    # Sweep gates whose outputs reach no pin and no output port
+    # A kept wire of the delta ends the mapping's cones, and the mapping may
+    # feed its loads from another signal and leave the wire's gate unread.
+    outputs = {canonical(bit) for kind, bit in port_bits if kind == "output"}
+    swept = 0
+    while True:
+        read = set(outputs)
+        for name, master, pins in cells:
+            for pin, net in pins:
+                if pin not in OUTPUT_PINS:
+                    read.update(canonical(bit) for bit in net)
+        dead = [cell for cell in cells
+                if not master_is_flop(cell[1])
+                and all(canonical(bit) not in read
+                        for pin, net in cell[2] if pin in OUTPUT_PINS for bit in net)]
+        if not dead:
+            break
+        for cell in dead:
+            print(f"eco-netlist: {cell[0]} ({cell[1]}) drives nothing, swept")
+        cells = [cell for cell in cells if cell not in dead]
+        swept += len(dead)
+
     # Write the Tcl lists
     with open(sys.argv[2], "w") as handle:
         handle.write("# Written by scripts/eco_netlist.py from " + sys.argv[1] + "\n")
@@ -135,7 +164,8 @@ def main():
                 raise ValueError(f"cell {name} has a pin on more than one bit")
             handle.write(f"  {{{{{name}}} {master} {{{pin_list}}}}}\n")
         handle.write("}\n")
-    print(f"eco-netlist: {len(cells)} cells and {len(port_bits)} port bits written to {sys.argv[2]}")
+    print(f"eco-netlist: {len(cells)} cells and {len(port_bits)} port bits written to {sys.argv[2]}, "
+          f"{swept} swept")
 
 
 if __name__ == "__main__":
