@@ -110,7 +110,8 @@ b15f        d7c876f   clock tree          -6.3       -8.7         +8.6    n/a   
 b15f        d7c876f   global route        -17.1      -264.8       +10.0   none       n/a    8,770.9      ``signoff_release13.rst``
 b15f        d7c876f   ECO round 1,        +3.3       0            +2.8    none       n/a    8,770.9      ``signoff_release13.rst``
                       round 2 stopped
-b15f        f32647e   ECO round 3         +25.0      0            +2.8    none       0      8,770.9      ``signoff_release13.rst``
+b15f        f32647e   ECO round 3,        +25.0      0            +2.8    none       0      8,770.9      ``signoff_release13.rst``
+                      sign-off
                       rounds, sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 

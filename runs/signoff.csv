@@ -17,15 +17,15 @@ mxu,wire_length_um,464127
 mxu_1106,bench_accumulate_cycles,4
 mxu_1106,bench_bank_read_cycles,6
 mxu_1106,bench_gram_cycles,4096
-mxu_1106,cell_area_um2,10336.3
+mxu_1106,cell_area_um2,10466.3
 mxu_1106,core_area_um2,27501.1
 mxu_1106,die_area_um2,28983.6
 mxu_1106,excepted_endpoints,0
 mxu_1106,exceptions,1
-mxu_1106,hold_slack_ns,0.01027
+mxu_1106,hold_slack_ns,0.002837
 mxu_1106,period_ns,0.904225
-mxu_1106,power_mw,102.072
-mxu_1106,setup_slack_ns,0.010712
-mxu_1106,synth_cells,69861
-mxu_1106,timed_endpoints,49547
-mxu_1106,wire_length_um,464954
+mxu_1106,power_mw,102.708
+mxu_1106,setup_slack_ns,0.025018
+mxu_1106,synth_cells,69751
+mxu_1106,timed_endpoints,49691
+mxu_1106,wire_length_um,468171

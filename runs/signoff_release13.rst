@@ -209,6 +209,36 @@ round left hold at the fast corner where the first had. The third round
 repaired it to +7.7 ps by its estimate, and after rerouting the flow read
 +2.8 ps again.
 
+The sign-off of ``signoff/mxu_1106.toml`` with ``--record`` gave SIGNOFF
+PASS with 27 checks::
+
+   SIGNOFF PASS mxu_1106: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Of the own checks, the floorplan check failed on the fill of band quarter
+2, 60.0% against a limit of 60%, and every other one passed. The base
+meets the release's setup floor and power goal, and misses two of its
+floors: hold at the fast corner, +2.8 ps against +8 ps, and the fill of
+band quarter 2::
+
+   check: band quarter 2 ... FAIL (104.2 to 155.2 um from the west, 60.0% used, limit 60%)
+
+==================================  ======================
+Figure                              Base ``b15f``
+==================================  ======================
+Setup slack, SS, TT, FF (ps)        +25.0, +148.0, +211.9
+Hold slack, SS, TT, FF (ps)         +10.4, +11.7, +2.8
+Power at the workload, TT           102.71 mW
+Worst clock slew at a register      38.99 ps
+Insertion, skew, SS (own report)    328.8, 65.7 ps
+Insertion, skew, FF (own report)    221.7, 49.1 ps
+Fill, channels and band quarters    56.3% to 60.0%
+SLVT share                          19.5%
+==================================  ======================
+
+No metal change of this grade has been signed off. A first attempt was
+started on this database with commit ``a02a4e6`` and stopped in its route
+stage, so that its machine time went to the third attempt at 983.04 MHz.
+
 Metal change at 983.04 MHz, run b15-metal
 -----------------------------------------
 
@@ -281,3 +311,17 @@ cyan. The patch report ``runs/eco_patch_base_metal.rst``, written by
 ``scripts/eco_report.py``, lists the spares used and left by region and
 type, the patch's nets and their windows of 10 um, and which of those the
 sign-off's DRC sampled.
+
+Third attempt at 983.04 MHz, stopped
+------------------------------------
+
+Commit ``cc9be59`` gates the delta's write and read decode with ``rst_n``
+last, behind kept wires, which takes ``rst_n`` from eight spare gates
+before a ``FAULT`` flop to five in the patch netlist. Its first run stopped
+in the route stage, because the mapping left the gate of the kept wire
+``read_request`` without a load, and the stage stops on a listed net that
+needs no wire. Commit ``e6241e1`` sweeps such gates from the patch
+netlist, 96 cells to 95. Its run on a copy of ``b15``'s base reached the
+third pass of the route stage (35 markers on patch nets in the first, 7 in
+the second) and was stopped there to end the session. It has no sign-off.
+
