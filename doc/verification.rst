@@ -529,6 +529,14 @@ seed of one million cycles. The review of the change ran 35 million cycles
 over nine seeds, and five changed copies of the patched RTL each made the
 run fail (*MXU design review*, row E8).
 
+The bench runs the RTL in Verilator's two-state simulation with zero
+delays, with four columns only. It does not check ``eco/fault_delta.sv``
+or the metal netlist, which the sign-off's equivalence check covers, nor
+the hold of ``drop_operation``, whose spare flops sit on ungated spare taps
+while ``operation_q`` is on a gated clock. No four-state run of the patched
+design was made: Icarus cannot read ``mxu_rsqrt.sv``, and ``make xprop``
+reads the base's netlist.
+
 Cases of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
