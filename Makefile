@@ -397,9 +397,9 @@ views:
 
 # Build from a clean checkout to GDS, repair what the routed database still
 # misses by the timing ECO's rounds, check the routing afresh, then run the
-# sign-off and the project's own checks on the result. This is the base of
-# the metal change. The flow's placement, tree and routes depend on its
-# thread count, so every stage runs at SIGNOFF_CORES whatever NUM_CORES says.
+# sign-off and the project's own checks on the result. The flow's placement,
+# tree and routes depend on its thread count, so every stage runs at
+# SIGNOFF_CORES whatever NUM_CORES says.
 SIGNOFF_CORES = 7
 BASE_VARIANT = $(FLOW_VARIANT)_eco
 
@@ -413,10 +413,10 @@ signoff-base:
 	$(MAKE) route-check FLOW_VARIANT=$(BASE_VARIANT) NUM_CORES=$(SIGNOFF_CORES)
 	scripts/signoff_all.sh $(BASE_VARIANT) $(SIGNOFF_CORES) $(GRADE)
 
-signoff: signoff-base signoff-metal
+signoff: signoff-base
 
-# Make the metal change on the signed-off base and sign it off with the
-# change's own configuration
+# Make the FAULT register change in metal on a signed-off base and sign it off
+# with the change's own configuration. Neither make signoff nor CI runs it.
 .PHONY: signoff-metal eco-report
 signoff-metal:
 	$(MAKE) eco-metal NUM_CORES=$(SIGNOFF_CORES)

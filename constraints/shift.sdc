@@ -11,9 +11,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macro has a typical view only, so it carries 10% either way.
+# The SRAM macro has a typical view only, so its delays and its setup and
+# hold times carry 10% in the pessimistic direction. OpenSTA keeps checks apart
+# from delays, and applies the early factor to hold, so 1.10 lengthens both.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Mode
 # No case analysis: scan_en is timed from its port to every scan flop's SE pin

@@ -25,7 +25,10 @@ module mxu_result (
   logic [3:0][63:0]  south_data;
 
   // Clock the path for reset, a read in flight and the clearing of the output
-  assign gate_enable = reset | read_valid | (|stage_valid) | res_valid;
+  // The rst_n term clears the output at the first edge with rst_n low, which
+  // the registered reset reaches only one edge later. Without it a power-up
+  // or scan-load state shows on res_data in the cycle after that edge.
+  assign gate_enable = ~rst_n | reset | read_valid | (|stage_valid) | res_valid;
 
   mxu_clock_gate clock_gate (
     .clock       (clock),
