@@ -112,6 +112,12 @@ early:
 xprop:
 	COLUMNS=$(COLUMNS) scripts/xprop.sh $(wildcard $(RESULTS)/1_2_yosys.v)
 
+# Reset the RTL from random power-up states and check every output from the
+# first cycle after rst_n low, and fail two spoiled copies
+.PHONY: reset-outputs
+reset-outputs:
+	scripts/reset_outputs.sh
+
 SCAN_ODB ?= $(PLACED)
 
 # Flush every scan chain of a stitched database in simulation
@@ -132,15 +138,14 @@ $(addprefix negative-,$(NEGATIVE_GROUPS)): negative-%:
 
 # Continuous integration: generated cases and grade description up to date,
 # model checks, the formal proof and the reciprocal sweep behind two rotation
-# mutants, bench, mutants and coverage, the FAULT register change's patched
-# copy with its cases and its bench, mutants and coverage, the flow of each
-# grade through placement with its early sign-off, the pins of the two grades,
-# the floorplan and scan checks, the four-state reset run, and the own checks
-# on spoiled inputs. A step waits only for the steps whose files it reads, so
+# mutants, bench, mutants and coverage, the reset from random power-up states,
+# the flow of each grade through placement with its early sign-off, the pins
+# of the two grades, the floorplan and scan checks, the four-state reset run,
+# and the own checks on spoiled inputs. A step waits only for the steps whose files it reads, so
 # a failed step stops those alone. Each step writes a log of its own under
 # build/ci, which is printed when the step ends.
 CI_LOGS = build/ci
-CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal rsqrt function gating eco-vectors eco-function eco-lockstep \
+CI_STEPS = $(addprefix ci-,vectors vectors-diff model formal rsqrt function gating reset \
 	synth xprop place early synth-1106 place-1106 early-1106 pins floorplan scan negative)
 
 .PHONY: ci-summary $(CI_STEPS)
@@ -160,10 +165,8 @@ ci:
 # from the few minutes in which the model checks, the formal proof, the
 # reciprocal sweep and the reset run overlap the rest. The two grades' flows
 # take 5 each, beside the function sign-off's 5. The gating bench's spoiled
-# copies take 2 of those 5 once the function sign-off ends, and the FAULT
-# register change's function sign-off the other 3. The patched copy and its
-# cases take one thread for a few seconds, and the lock-step run of the
-# change two for about half a minute. Once the blocks are placed, the
+# copies take 2 of those 5 once the function sign-off ends, and the reset from
+# random power-up states 2 more. Once the blocks are placed, the
 # early sign-offs' 4 and 2, the pin check's 1, the floorplan check's 1, the
 # scan flush's 2 and the checks on spoiled inputs share the machine. The early
 # sign-off audits its two modes side by side only from 4 threads on. The
@@ -177,10 +180,7 @@ ci-formal: CI_COMMAND = $(MAKE) -j1 formal
 ci-rsqrt: CI_COMMAND = scripts/rsqrt_sweep.sh
 ci-function: CI_COMMAND = signoff run signoff/mxu.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci-function
 ci-gating: CI_COMMAND = scripts/gating_negative.sh
-ci-eco-vectors: CI_COMMAND = $(MAKE) -j1 eco-source eco-vectors
-ci-eco-function: CI_COMMAND = signoff run signoff/mxu_eco.toml --only lock,design,bench,mutants,coverage -j 3 \
-	--out build/signoff/ci-eco-function
-ci-eco-lockstep: CI_COMMAND = $(MAKE) -j1 eco-lockstep ECO_WORK=build/eco-lockstep
+ci-reset: CI_COMMAND = scripts/reset_outputs.sh
 ci-synth: CI_COMMAND = $(MAKE) -j1 synth NUM_CORES=5
 ci-xprop: CI_COMMAND = COLUMNS=$(COLUMNS) scripts/xprop.sh $(RESULTS)/1_2_yosys.v
 ci-place: CI_COMMAND = $(MAKE) -j1 place NUM_CORES=5
@@ -198,8 +198,7 @@ ci-negative: CI_COMMAND = $(MAKE) -j1 negative NUM_CORES=1
 
 # Order the steps by the files they read
 ci-vectors-diff ci-function: ci-vectors
-ci-gating: ci-function
-ci-eco-function: ci-eco-vectors ci-function
+ci-gating ci-reset: ci-function
 ci-xprop ci-place: ci-synth
 ci-early ci-floorplan ci-scan ci-negative: ci-place
 ci-place-1106: ci-synth-1106

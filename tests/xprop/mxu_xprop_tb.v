@@ -8,7 +8,7 @@ module mxu_xprop_tb;
 
   localparam PERIOD = 1.01725;
   localparam RESET_START = 1;
-  localparam KNOWN_FROM = RESET_START + 2;
+  localparam KNOWN_FROM = RESET_START + 1;
   localparam ACK_LATENCY = 2;
   localparam READ_LATENCY = 6;
   localparam READ_DELAY = 3;
@@ -196,11 +196,8 @@ module mxu_xprop_tb;
     drive(cycle);
 
     // Report the schedule and the first reset cycles
-    if (cycle == RESET_START + 1) begin
-      $display("cycle %0d: rst_n=%b res_valid=%b reg_ack=%b, first cycle after rst_n low", cycle, rst_n, res_valid, reg_ack);
-    end
     if (cycle == KNOWN_FROM) begin
-      $display("cycle %0d: rst_n=%b res_valid=%b reg_ack=%b res_data zero=%b reg_rdata=%h", cycle, rst_n, res_valid, reg_ack, res_data === 256'd0, reg_rdata);
+      $display("cycle %0d: rst_n=%b res_valid=%b reg_ack=%b res_data zero=%b reg_rdata=%h, first cycle after rst_n low", cycle, rst_n, res_valid, reg_ack, res_data === 256'd0, reg_rdata);
     end
     if (cycle == first_high) begin
       $display("cycle %0d: rst_n high, present a read of ID", cycle);
