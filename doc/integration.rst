@@ -53,7 +53,8 @@ Where no record holds a figure, this page says that it was not measured and
 names the command that would measure it.
 
 The SRAM macro ``fakeregfile_128x64`` has a typical timing view only, which
-the sign-off derates by 10% at every corner. Every figure that rests on the
+the sign-off derates by 10% at every corner, its setup and hold times
+included. Every figure that rests on the
 SRAM's timing is therefore an estimate. This page marks each such figure
 *SRAM typical*, which covers the timing slack, the arcs of the Liberty
 models, the clock figures and the power.
@@ -296,15 +297,23 @@ pin, so nothing is accepted at an edge that ends a cycle with ``rst_n`` low.
   a register request are accepted. A request that you hold through the
   reset is accepted in that cycle.
 
-*MXU interface*, section Reset, gives every case. The four-state reset
-check (``make xprop``) passed on the RTL and on the synthesized netlist in
-the own checks of both grades of ``release11`` (sign-off record). It
-starts with every register and SRAM word unknown and holds ``rst_n`` low
-for one cycle and, in a second run, for three. From the second cycle after
-the first one with ``rst_n`` low, it expects ``res_valid`` and ``reg_ack``
-to be known and ``res_data`` and ``reg_rdata`` to be zero while their valid
-is low. A read of ``ID`` presented in the first cycle with ``rst_n`` high
-must be acknowledged two cycles later.
+*MXU interface*, section Reset, gives every case. Two checks cover it.
+
+* The four-state reset check (``make xprop``) passed on the RTL and on the
+  synthesized netlist in the own checks of both grades of run ``b16``. It
+  starts with every register and SRAM word unknown and holds ``rst_n`` low
+  for one cycle and, in a second run, for three. From the first cycle after
+  the first one with ``rst_n`` low, it expects ``res_valid`` and
+  ``reg_ack`` to be known and ``res_data`` and ``reg_rdata`` to be zero
+  while their valid is low. A read of ``ID`` presented in the first cycle
+  with ``rst_n`` high must be acknowledged two cycles later.
+* The reset check from random power-up states (``make reset-outputs``) runs
+  the RTL at four and three columns from 500 random states for each of the
+  two reset lengths, with nothing presented. It expects every output but
+  ``scan_out`` to be zero from the first cycle after the first one with
+  ``rst_n`` low. The four-state simulation clocks a register whose gate
+  enable is unknown, so only this check shows a gate that stays closed at
+  the first edge of a reset.
 
 Scan
 ----

@@ -179,11 +179,12 @@ I1      it is an array operation and the last accepted array operation was
         them)
 I2      it is a ``GRAM`` on column *c* and an accepted ``GRAM`` on column *c* was
         presented less than 8 cycles earlier, or an accepted ``ROT`` less than
-        8 cycles earlier
+        ``2 * ceil(16 / COLUMNS)`` cycles earlier (8 with four columns)
 I3      it is a ``GRAM`` on column *c* >= 1 and no ``GRAM`` on column *c - 1* was
         accepted exactly two cycles earlier
-I4      it is a ``ROT`` and an accepted ``GRAM`` or ``ROT`` was presented less
-        than 8 cycles earlier
+I4      it is a ``ROT`` and an accepted ``GRAM`` was presented less than 8
+        cycles earlier, or an accepted ``ROT`` less than
+        ``2 * ceil(16 / COLUMNS)`` cycles earlier (8 with four columns)
 I5      it is a ``ROT`` and the last accepted ``PIVOT`` was presented less than
         16 cycles earlier
 ======  ==========================================================================
@@ -197,7 +198,8 @@ Rule I3 keeps column *c* in step with the row user's elements, which reach it
 through two registers per column. In a Gram tile the core presents the
 operations for columns 0, 1, 2 and 3 in cycles *t*, *t + 2*, *t + 4* and
 *t + 6*, and the next segment's four operations from *t + 8*. A ``ROT``
-occupies every column for 8 cycles.
+occupies every column for ``2 * ceil(16 / COLUMNS)`` cycles, 8 with four
+columns.
 
 Latencies
 ---------
@@ -288,7 +290,7 @@ that do not exist read as zero.
 ``STATUS`` bits are sticky. Writing 1 to a bit clears it, and writing 0
 leaves it. When an event sets a bit at the same edge as a write clears it,
 the bit is set. An event is visible in a ``STATUS`` read presented 16 or more
-cycles after the operation that raised it.
+cycles after the last of the operations that raised it.
 
 Metal change
 ~~~~~~~~~~~~
@@ -332,8 +334,8 @@ Shared resources
 ============================================  ===============================================================
 Case                                          Outcome
 ============================================  ===============================================================
-Two columns' products reach one bank          The lower column's product is written, the other is dropped,
-in one cycle                                  and ``bank_conflict`` is set
+Two or more columns' products reach one       The lowest column's product is written, the others are
+bank in one cycle                             dropped, and ``bank_conflict`` is set
 A ``READ`` and an accumulate sample one       The accumulate takes the read port, the ``READ``'s lane for that
 bank's read port at one edge                  bank returns zero, and ``read_conflict`` is set
 A ``READ`` of a word with updates in flight   Returns the word as written before the read's sample edge
@@ -366,6 +368,8 @@ through cycle *r - 1* and high from cycle *r*.
   register to its reset value.
 * ``res_valid`` and ``reg_ack`` are low in every cycle that follows a cycle in
   which ``rst_n`` is low.
+* Until the first cycle with ``rst_n`` low has ended, every output is
+  unspecified.
 * The block resets its registers at edges *m + 1* to *r*. Every register of
   the register map returns to its reset value, the sticky flags clear, the
   coefficients return to ``Ca = 1`` and ``Cb = 0``, and every operation in

@@ -166,7 +166,7 @@ exactly as follows. The model and the RTL agree bit for bit.
 
 All shifts of non-negative values are plain, and the last step's shift is
 arithmetic. Every intermediate value fits in 36 bits. Over 200,000 random and
-small operands, and the edge operand ``a = (-2048, -32)``, ``b = 0``, the largest error against ``v / r * 1024`` is 0.8751 of the last
+small operands, and the edge operand ``a = (-2048, -32)``, ``b = 0``, the largest error against ``v / r * 1024`` is 0.8750 of the last
 bit, and every result lies within -1024 to +1024.
 
 ``SEED[i]`` for *i* = 0 to 48 is ``round(2^26 / sqrt((i + 16.5) * 2^18))``
@@ -323,8 +323,9 @@ Operand                operation and operand registers of   ``op_valid``
                        the sequencer
 Rotation               every register of the rotation       reset, ``pivot_valid`` and the nine stage
                        unit and the reciprocal square root  valid bits
-Result                 stage valid bits, group, south and   reset, ``read_valid``, the four stage valid
-                       output registers                     bits and ``res_valid``
+Result                 stage valid bits, group, south and   ``rst_n`` low at the pin, reset,
+                       output registers                     ``read_valid``, the four stage valid bits and
+                                                            ``res_valid``
 =====================  ===================================  ==============================================
 
 The operand registers have no reset and hold the last operation between
@@ -334,6 +335,10 @@ rotation unit's coefficients load only while the last stage valid bit is
 high, and every stage before it is clocked from the pivot's capture to that
 edge. The output registers of the result path load zero in the edge after a
 result, so ``res_data`` is zero whenever ``res_valid`` is low, as before.
+Their gate also opens on ``rst_n`` low at the pin, so that they load zero at
+the first edge of a reset, one edge before the internal reset reaches them.
+Without that term a power-up or scan-load state would show on ``res_data``
+in the cycle after that edge. The register port's outputs are not gated.
 The workload of the power goal runs Gram tiles, so the rotation unit and the
 result path stand still for most of it. The row user's registers between
 columns are not gated, because they serve two columns.
@@ -388,7 +393,8 @@ The minimum delay is 0 ps on every port. Inputs are driven by
 corner (SS, 0.63 V, 100 C) with 5% on-chip variation and 30 ps of
 uncertainty, and hold at the slow and fast corners with 8 ps. The SRAM macro
 has a typical view only, so it is derated by 10%, and every figure that
-depends on it is an estimate.
+depends on it is an estimate. The derate lengthens its delays and also its
+setup and hold times at every input, in both modes.
 
 Libraries
 ---------

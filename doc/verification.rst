@@ -222,6 +222,34 @@ the RTL a gate with ``SE`` high passes every edge whatever its enable, so
 the copy with ``SE`` tied to 0 fails the idle scan shift as well as the busy
 one, and the script requires the line of the busy one.
 
+Reset from random power-up states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make reset-outputs`` runs ``tests/reset/mxu_reset_tb.sv`` on the RTL with
+Verilator, which gives every register and SRAM word a random value at power
+up. It holds ``rst_n`` low from cycle 0 for one cycle and, in a second run,
+for three, presents nothing and checks every cycle from cycle 1 to 12
+cycles after the reset. ``res_valid`` and ``reg_ack`` must be low and
+``res_data`` and ``reg_rdata`` zero in each. ``scan_out`` shows the chains'
+last flops and is not checked. The script ``scripts/reset_outputs.sh``
+builds the bench at four and three columns and runs each build from 500
+seeds for each reset length. It then builds two spoiled copies of ``rtl/``
+at four columns and requires a failing run of each within the same seeds.
+
+==============================  =========================================  ==========================================
+Copy                            Fault                                      Required verdict
+==============================  =========================================  ==========================================
+``result_gate_without_rst_n``   The result path's gate opens on the        ``RESET FAIL``, ``res_data`` not zero in
+                                registered reset alone, as before the      cycle 1 in about one run in a hundred
+                                mend of ``rst_n`` into its enable
+``reg_ack_without_rst_n``       ``reg_ack`` loads the accepted request     ``RESET FAIL``, ``reg_ack`` high in
+                                without ``rst_n``                          cycle 1
+==============================  =========================================  ==========================================
+
+The four-state reset check (``make xprop``) also checks from cycle *m + 1*,
+but it passes the first copy. An unknown gate enable makes an unknown clock
+edge, which Icarus treats as an edge, so the output register loads zero.
+
 Surviving mutant
 ~~~~~~~~~~~~~~~~
 
