@@ -166,8 +166,11 @@ Power-up and reset
   The bench holds ``rst_n`` low for the first 8 cycles. The internal reset
   is high for edges 1 to 8, and every gate except the operand gate must
   pass each of them, so edge 1 reaches every register that has a reset.
-  Edge 0 is free, because the internal reset and the valid bits hold their
-  power-up values before it. Later the bench resets the block for two
+  Edge 0 is free for every gate but the result gate, because the internal
+  reset and the valid bits hold their power-up values before it. The
+  result gate takes ``rst_n`` from the pin as well, so it must also pass
+  the edge at the end of every cycle with ``rst_n`` low, edge 0 included.
+  Later the bench resets the block for two
   cycles while a Gram segment, ``READ`` operations and a ``PIVOT`` are in
   flight. Every gate but the operand gate must pass the reset edges and
   stand still after the last one, so a valid bit that keeps its value

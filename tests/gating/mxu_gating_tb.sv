@@ -407,12 +407,15 @@ module mxu_gating_tb;
   // Hold rst_n low from the cursor. The cursor stays at the first low cycle,
   // so that an operation can fall in a reset cycle. Every gate with reset in
   // its enable gives an edge at the end of the cycle after each low cycle.
+  // The result gate also takes rst_n from the pin, so it gives an edge at the
+  // end of each low cycle too.
   function automatic void add_reset(int count);
     if (!room(count)) begin
       return;
     end
     for (int index = 0; index < count; index++) begin
       rst_low_at[cursor + index] = 1;
+      expect_edges(RESULT, cursor + index, cursor + index, REQUIRE);
       expect_every_gate(cursor + index + 1, 0);
     end
 
