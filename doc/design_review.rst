@@ -446,7 +446,7 @@ that keeps ``FAULT`` over reset, each failed the run.
        flops hold a constant and a scan load of 1 there gives a rounding
        constant of -2^31.
      - low
-     - The base of release 1.3 keeps 31 bits of the constant, so the four
+     - Release 1.4 keeps 31 bits of the constant, so the four
        flops are gone. Release 1.2 kept them, since the runs of both grades
        had started.
      - The bench of the base, and the scan flush of its routed database

@@ -384,16 +384,17 @@ fix the power check at the typical corner, in mode ``func`` on the workload
 run, so a figure at another corner needs a sign-off configuration of its
 own, which the project does not keep.
 
-Metal change of release 1.3
----------------------------
+Metal change
+------------
 
-Release 1.3 adds the register ``FAULT`` and the metal revision field in
-metal alone, on spare cells that its base layout holds. Its base has the
-function of release 1.2, with ``ID[11:8]`` reading 0, and the change sets
-the field to 1. Firmware tells the two apart by ``ID``.
+Release 1.4 holds spare cells for a later change in metal alone. The first
+one planned adds the register ``FAULT`` and sets the metal revision field
+to 1. It has not been signed off, and the block's build does not make it,
+so release 1.4 reads ``ID[11:8]`` as 0 and address 0x03 as undefined.
+Firmware tells the two apart by ``ID``.
 
 =======  ==========  ======  =====================  =====================
-Address  Register    Access  Base                   After the change
+Address  Register    Access  Release 1.4            After the change
 =======  ==========  ======  =====================  =====================
 0x00     ``ID``      R       ``0x4D58_0004``        ``0x4D58_0104``
 0x03     ``FAULT``   R/WC    undefined, reads 0     first dropped
@@ -401,10 +402,6 @@ Address  Register    Access  Base                   After the change
 =======  ==========  ======  =====================  =====================
 
 *MXU interface*, section Metal change, gives the fields of ``FAULT`` and
-the edge at which a drop is recorded. Ports, pins, outline, placement,
-clock tree and the base layers of the change are those of its base, so a
-core that integrated the base needs new views but no new floorplan. The
-views of release 1.3 are those of the changed database, which
-``make signoff`` writes last into ``build/views/`` and ``build/views_1106/``.
-No run has yet signed off the changed database of either grade, so this
-page gives no figure of it.
+the edge at which a drop is recorded. A change in metal keeps the ports,
+pins, outline, placement and clock tree of its base, so a core that
+integrated release 1.4 would need new views but no new floorplan.

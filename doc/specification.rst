@@ -72,11 +72,14 @@ reason is the path measurement in ``runs/speed_grade.rst``. The changes add
 180 flops, so the scan chains grow. The outline was fixed at freeze (see
 `Floorplan`_).
 
-The base of release 1.3 changes the RTL twice more. The array cells keep 31
+Release 1.4 changes the RTL three times more. The array cells keep 31
 bits of the rounding constant, since a shift of at most 31 never sets bit 31,
 which removes one constant flop from each column (review row P6). The ``ID``
 register gains the metal revision field ``[11:8]``, which reads 0 in the base
-(see `Spare cells`_). Neither change alters a value at a functional port.
+(see `Spare cells`_). Neither change alters a value at a functional port
+after reset. The result path's clock gate also opens on ``rst_n`` low at the
+pin, so that ``res_data`` is zero from the first cycle after a reset cycle
+whatever the power-up state (see `Clock, reset and modes`_).
 
 Column count
 ~~~~~~~~~~~~
@@ -666,7 +669,8 @@ Fault register change
 ---------------------
 
 A late change adds the ``FAULT`` register and sets the metal revision to 1,
-as the metal change of *MXU interface* describes. It is made in metal alone,
+as the metal change of *MXU interface* describes. No run has signed it off,
+and the block's build does not make it. It is made in metal alone,
 from the spare cells above, so the RTL, the testbench and the cases of
 release 1.2 stay as they are. The change is the patch ``eco/fault.patch``,
 which ``make eco-source`` applies to a copy of the sources under
