@@ -113,6 +113,10 @@ b15f        d7c876f   ECO round 1,        +3.3       0            +2.8    none  
 b15f        f32647e   ECO round 3,        +25.0      0            +2.8    none       0      8,770.9      ``signoff_release13.rst``
                       sign-off
                       rounds, sign-off
+b16         217537d   global route        -1.0       -1.5         +10.0   none       n/a    8,770.9      ``signoff_release14.rst``
+b16         217537d   GDS, three ECO      +25.9      0            +9.5    none       0      8,770.9      ``signoff_release14.rst``
+b16f        217537d   global route        -31.3      -231.4       +9.8    none       n/a    8,770.9      ``signoff_release14.rst``
+b16f        217537d   GDS, ECO round 1    +14.7      0            +5.6    none       0      8,770.9      ``signoff_release14.rst``
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of

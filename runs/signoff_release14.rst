@@ -1,0 +1,115 @@
+Runs of release 1.4
+===================
+
+Runs ``b16`` and ``b16f`` built both speed grades with the result path's
+gate mended and the SRAM's setup and hold times derated. Each was one
+``make signoff-base`` (``GRADE=1106`` for ``b16f``) on a fresh clone of
+commit ``217537d`` with an empty ``build/``, at the pinned 7 threads, side
+by side. Before their sign-off stage both clones were moved to commit
+``b241f44``, which changes the gating bench, the four-state bench, the new
+reset check, the Makefile's CI steps and documents, and no file that builds
+the block. The gating bench of ``217537d`` fails the mended RTL, so its
+sign-off could not have run the mutants and coverage checks.
+
+.. image:: release14_eco.png
+   :width: 600
+   :alt: Routed block of run b16_eco
+
+The picture shows the routed 983.04 MHz block of ``b16_eco`` with the
+colours of the README's picture, the 22 spare groups in yellow. It was
+drawn with ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.
+
+Reasons for the changes
+-----------------------
+
+The result path's gate opened on the registered reset alone. From a random
+power-up state the RTL before the mend showed the output register's
+contents on ``res_data`` in the first cycle after a cycle with ``rst_n``
+low. ``scripts/reset_outputs.sh`` with 300 seeds found it in 6 of 600
+runs at four columns, the first one::
+
+   reset outputs: result_gate_without_rst_n: first failing run, seed 51, rst_n low for 1 cycles: ERROR cycle 1: res_data lane 0 is 7bd687b1b56c899d while res_valid is low
+
+With ``rst_n`` from the pin in the gate's enable, every run at four and
+three columns passes. OpenSTA derates a cell's delays and its checks
+apart, and the constraints derated only the SRAM's delays. One flop driving
+``wen_in`` at SS shows the check derate::
+
+   -55.00  945.00   library setup time
+    55.00   55.00   library hold time
+
+Flow
+----
+
+=========================================  ==================  ==================
+Stage figure                               983.04 MHz          1,105.92 MHz
+=========================================  ==================  ==================
+Clock tree: setup at SS after repair       0.0 ps              -7.7 ps
+Clock tree: hold at FF after repair        +9.3 ps             +9.4 ps
+Global route: setup at SS                  -1.0 ps             -31.3 ps
+Global route: hold at FF                   +10.0 ps            +9.8 ps
+ECO round 1, input: setup SS, hold FF      +19.0, -0.6 ps      +1.6, -5.4 ps
+ECO round 1, rerouted: setup SS, hold FF   +25.9, +8.6 ps      +14.7, +5.6 ps
+ECO round 3, rerouted: setup SS, hold FF   +25.9, +9.4 ps      round 1 kept
+ECO slew misses after the last round       25, worst -14.1 ps  0
+Whole run, exit status                     18,722 s, 2         17,513 s, 2
+=========================================  ==================  ==================
+
+Rounds 2 and 3 of ``b16f`` stopped on RSZ-0074 (review row C10) on
+``net16919`` and again in their retry without rebuffering, so the ECO kept
+round 1's database. The router's recount found no violation in either
+grade. Both runs exit with status 2 because an own check or the sign-off
+failed, as below.
+
+Sign-off
+--------
+
+==================================  ==================  ==================
+Figure                              ``b16_eco``         ``b16f_eco``
+==================================  ==================  ==================
+Verdict                             FAIL (electrical)   PASS
+Setup slack, func, SS, TT, FF       +25.9, +184.6,      +14.7, +151.2,
+                                    +260.0 ps           +208.4 ps
+Hold slack, func, SS, TT, FF        +14.7, +15.5,       +16.1, +11.6,
+                                    +9.5 ps             +5.6 ps
+Power at the workload, TT           96.46 mW            102.42 mW
+Worst clock slew at registers, TT   26.0 ps             35.5 ps
+Static IR drop                      1.31%               1.39%
+Synthesized cells                   69,837              69,837
+Mutants, all and control            29/30, 20/20        29/30, 20/20
+Lines and branches                  100%, 100%          100%, 100%
+==================================  ==================  ==================
+
+The 983.04 MHz sign-off fails ``electrical`` alone::
+
+   fail slew/func/FF: 25 pins over; worst u_banks[12].u_bank.lookup_word[6]$_DFF_P_/SE 0.3341 ns (at most 0.32)
+
+The 25 pins are the scan-enable pins of bank 12's ``lookup_word`` and
+``sum_word`` flops, on the net of the ``BUFx24`` ``place11276``. Its input
+comes from the ``BUFx2`` ``place11281``, which also drives five more
+buffers spread over 30 um of the channel. The ECO's slew repair left the
+same 25 pins in each of its three rounds. ``signoff/pending`` lists the
+miss.
+
+Own checks
+----------
+
+=======================================  ==================  ==================
+Check                                    ``b16_eco``         ``b16f_eco``
+=======================================  ==================  ==================
+Floorplan and scan targets               pass                pass
+Fill of the channels                     55.3% to 58.5%      56.1% to 59.5%
+Fill of the band quarters                54.2% to 58.5%      55.4% to 60.0%
+Insertion delay, skew at SS              340.5, 91.7 ps      340.9, 90.9 ps
+                                         (MISS)              (MISS)
+Insertion delay, skew at FF              248.2, 78.6 ps      250.3, 85.0 ps
+                                                             (MISS)
+SLVT share                               17.2%               19.4%
+Scan flush, four-state reset, views      pass                pass
+=======================================  ==================  ==================
+
+The clock report's skew misses its 80 ps limit in both grades, with the
+flops arriving from 248.8 to 340.5 ps at SS at 983.04 MHz and from 250.0
+to 340.9 ps at 1,105.92 MHz. Run ``b15`` of commit ``d7c876f`` had
+68.5 ps at 983.04 MHz. The cause was not looked into. ``signoff/pending`` lists both
+misses. The release bars (``--release``) were not run on these builds.
