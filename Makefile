@@ -326,20 +326,6 @@ fill-report:
 		RUN_LOG_NAME_STEM=fill_report \
 		FILL_ODB=$(abspath $(FILL_ODB))
 
-# Try a clock buffer of its own for each SRAM on a routed database, and
-# print the slack and the clock report of the result (no repair)
-TRIAL_ODB ?= $(RESULTS)/6_final.odb
-TRIAL_OUT ?= $(RESULTS)/sram_clock_trial
-
-.PHONY: clock-trial
-clock-trial:
-	$(ORFS) run \
-		RUN_SCRIPT=$(CURDIR)/scripts/sram_clock_trial.tcl \
-		RUN_LOG_NAME_STEM=sram_clock_trial \
-		TRIAL_ODB=$(abspath $(TRIAL_ODB)) \
-		TRIAL_OUT=$(abspath $(TRIAL_OUT)) \
-		CLOCK_REPORT_TCL=$(CURDIR)/scripts/clock_report.tcl
-
 # Repair what slew and timing the routed database still misses, in a variant
 # of its own. The synthesized netlist and the scan chains come along, since
 # sign-off and the scan flush read them from the variant. Each round runs in

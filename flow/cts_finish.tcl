@@ -34,9 +34,11 @@ proc buffer_outputs { inst } {
 # below its own clock gate, whose driver is nearest. The SRAM is then clocked
 # one leaf buffer, about 20 ps at the slow corner, ahead of the registers
 # beside it. Each SRAM input needs 50 ps of hold, so this takes about that
-# much off every input's hold repair and gives it to the read path's setup. The write data come from a register a
-# short hop away and give up the same amount. Off the leaf, the two pins
-# (25 fF each) no longer slow the registers' clock either.
+# much off every input's hold repair and gives it to the read path's setup.
+# The write data come from a register a short hop away and give up the same
+# amount. Off the leaf, the two pins (25 fF each) no longer slow the
+# registers' clock either. The ECO's first round moves both pins behind a
+# buffer of their own (flow/eco.tcl).
 set hung 0
 foreach entry $::mxu_macro_clock_pins {
   lassign $entry inst_name pin net_name

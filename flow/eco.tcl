@@ -117,11 +117,107 @@ proc worst_slack { side } {
   return [sta::time_sta_ui [expr { min($slow, $fast) }]]
 }
 
+# Extract the database and time on the result
+set extraction_defined 0
+proc extract_to { spef_file } {
+  global extraction_defined
+  if { !$extraction_defined } {
+    define_process_corner -ext_model_index 0 X
+    set extraction_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
+}
+
 # Read the extracted parasitics of the input
 # Extracting here would drop the router's patches from the database.
 set spef [file rootname $odb_file].spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
+}
+
+# Give each SRAM's clock pins a buffer of their own
+# The tree stage hangs both clock pins of each SRAM (50 fF) on the net below
+# the bank's root buffer, beside its farthest leaf buffers. The global router
+# guides that net on M1 to M3 like a leaf net, and on run b16 the far leaves
+# of bank 15 saw 147 ps of input slew, which set 91.7 ps of skew at the slow
+# corner. The tree stage's placement estimate gave 71.1 ps and does not show
+# this, so the change is made on the routed database. Each SRAM's pins move
+# to a BUFx12f fed from the net above the root buffer, 3 um west of the pins,
+# so that the SRAM stays one buffer ahead of the registers beside it. The
+# touched nets are routed and extracted before the repair below, which then
+# meets hold on the moved clock. A database whose SRAMs already have their
+# own buffers passes through unchanged.
+set sram_buffers {}
+set clock_touched [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set root_net [[$inst findITerm rclk] getNet]
+  set shared 0
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne [$inst getName] } {
+      incr shared
+    }
+  }
+  if { $shared == 0 } {
+    continue
+  }
+  set root_buffer [[$root_net getFirstOutput] getInst]
+  set gate_net [[$root_buffer findITerm A] getNet]
+  lassign [[$inst findITerm rclk] getAvgXY] ok x y
+  set name eco_sram_clock_[llength $sram_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set clock_net [odb::dbNet_create $block ${name}_net]
+  $clock_net setSigType CLOCK
+  $buffer setLocation [expr { $x - 3 * [$block getDbUnitsPerMicron] }] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    dict set clock_touched [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  foreach net [list $gate_net $clock_net] {
+    dict set clock_touched [$net getName] $net
+  }
+  lappend sram_buffers $buffer
+  puts "ECO: round $round moves the clock pins of [$inst getName] off [$root_net getName]\
+    to $name on [$gate_net getName]"
+}
+
+# Legalize and route the SRAM clock buffers
+if { [llength $sram_buffers] > 0 } {
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sram_buffers $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  clear_wires $clock_touched
+  global_route -end_incremental
+  route_detail $clock_touched
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db ${output}_clock.odb
+  set spef ${output}_clock.spef
+  extract_to $spef
+  puts "ECO: round $round gave [llength $sram_buffers] SRAMs a clock buffer of their own,\
+    [dict size $clock_touched] nets routed again"
 }
 
 # Count the port budgets from the mean arrival on the extracted tree
@@ -349,14 +445,10 @@ file copy -force $sdc_file $output.sdc
 puts "ECO: wrote $output.odb"
 
 # Report on fresh parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $output.spef
-}
+extract_to $output.spef
 report_slack "round $round, rerouted"
 report_slew "round $round, rerouted"
+source $::env(MXU_ROOT)/scripts/clock_report.tcl
 
 # Keep the input where this round left more misses
 # A later round changes few cells, but the nets that it changes are again
