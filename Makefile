@@ -328,15 +328,17 @@ fill-report:
 
 # Repair what slew and timing the routed database still misses, in a variant
 # of its own. The synthesized netlist and the scan chains come along, since
-# sign-off and the scan flush read them from the variant. Each round runs in
-# a session of its own from the last round's database and extracted
-# parasitics. A round whose input meets the slack goals passes it on
-# unchanged. The last round's database goes to the flow's final report and
-# GDS steps. Run b14's second round left hold at +6.8 ps at the fast
-# corner, under the goal, so a third round repairs on that round's
-# extraction. A round that stops on RSZ-0074 runs again without
-# rebuffering (flow/eco.tcl). Every round splits the loads of nets whose
-# slew its repair cannot mend.
+# sign-off and the scan flush read them from the variant. The first round
+# begins by giving each SRAM's clock pins a buffer of their own, which the
+# tree stage's estimate cannot judge (flow/eco.tcl). Each round runs in a
+# session of its own from the last round's database and extracted
+# parasitics. A round whose input meets the slack goals, or which the round
+# before kept as its own input, passes it on unchanged. The last round's
+# database goes to the flow's final report and GDS steps. Run b14's second
+# round left hold at +6.8 ps at the fast corner, under the goal, so a third
+# round repairs on that round's extraction. A round that stops on RSZ-0074
+# runs again without rebuffering (flow/eco.tcl). Every round splits the
+# loads of nets whose slew its repair cannot mend.
 ECO_INPUTS = 1_2_yosys.v 1_synth.odb 1_synth.sdc scan_chains.txt
 ECO_ROUNDS = 3
 
@@ -350,7 +352,7 @@ eco:
 eco-run:
 	input=$(ROUTED_ODB); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		rm -f $(RESULTS)/eco_round$$round.retry; \
+		rm -f $(RESULTS)/eco_round$$round.retry $(RESULTS)/eco_round$$round.kept; \
 		$(ORFS) run \
 			RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 			RUN_LOG_NAME_STEM=eco_round$$round \

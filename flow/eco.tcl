@@ -265,6 +265,18 @@ if { $round > 1 && $input_slews == 0 && $input_shortfall == 0.0 } {
   exit
 }
 
+# Pass on a database that the round before kept as its input
+# The repair is deterministic, so this round would make the same changes
+# and keep its input again, as round 3 of runs b18 and b18f did.
+if { [file exists [file rootname $odb_file].kept] } {
+  puts "ECO: round $round, the round before kept its input, which passes on unchanged"
+  file copy -force $odb_file $output.odb
+  file copy -force $sdc_file $output.sdc
+  file copy -force $spef $output.spef
+  close [open $output.kept w]
+  exit
+}
+
 # Note each cell's state
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -362,6 +374,7 @@ if { [catch { repair_timing {*}$options } message] } {
   file copy -force $odb_file $output.odb
   file copy -force $sdc_file $output.sdc
   file copy -force $spef $output.spef
+  close [open $output.kept w]
   exit
 }
 report_slack "round $round, repaired"
@@ -463,5 +476,6 @@ if { $round > 1 && ($slews > $input_slews
   file copy -force $odb_file $output.odb
   file copy -force $sdc_file $output.sdc
   file copy -force $spef $output.spef
+  close [open $output.kept w]
 }
 puts "ECO: done in [expr { ([clock seconds] - $start_time) / 60 }] minutes"

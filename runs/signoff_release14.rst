@@ -240,7 +240,8 @@ Two changes were tried on ``b16_eco``'s database, each routed in full and
 extracted, and neither is part of the flow. The first is the step that
 commit ``99874c2`` added to the ECO's first round, run alone in a scratch
 session at 7 threads. The second is ``make clock-trial``
-(``scripts/sram_clock_trial.tcl``) at 12 threads.
+(``scripts/sram_clock_trial.tcl``) of commit ``f2aff01`` at 12 threads,
+which the ECO's step of section Runs b18 and b18f replaced.
 
 ======================================================  =============  =============  ===========  ===========
 Change                                                  Skew, SS       Skew, FF       Setup, SS    Hold, FF
