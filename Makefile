@@ -364,8 +364,19 @@ eco-run:
 			ROUTED_ODB=$$input ECO_ROUND=$$round MXU_ECO_SKIP_BUFFERING=1; } || exit 1; \
 		input=$(abspath $(RESULTS))/eco_round$$round.odb; \
 	done
-	cp $(RESULTS)/eco_round$(ECO_ROUNDS).odb $(RESULTS)/6_1_fill.odb
+	$(MAKE) eco-final
+
+# Route the nets that the last round left without wires (flow/eco_open.tcl),
+# then write the final report and the GDS. Runs b18 and b18f left the SRAM
+# clock net of bank 1 so, and this stage routed it on their databases.
+.PHONY: eco-final
+eco-final:
 	cp $(RESULTS)/eco_round$(ECO_ROUNDS).sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_open.tcl \
+		RUN_LOG_NAME_STEM=eco_open \
+		OPEN_ODB=$(abspath $(RESULTS))/eco_round$(ECO_ROUNDS).odb \
+		OPEN_OUT=$(abspath $(RESULTS))/6_1_fill.odb
 	$(ORFS) do-6_report do-gds
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 

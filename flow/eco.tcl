@@ -151,22 +151,37 @@ foreach corner {slow fast} {
 # touched nets are routed and extracted before the repair below, which then
 # meets hold on the moved clock. A database whose SRAMs already have their
 # own buffers passes through unchanged.
-set sram_buffers {}
-set clock_touched [dict create]
+
+# Find the SRAMs that share their clock net
+set srams {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   set root_net [[$inst findITerm rclk] getNet]
-  set shared 0
   foreach iterm [$root_net getITerms] {
     if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne [$inst getName] } {
-      incr shared
+      lappend srams $inst
+      break
     }
   }
-  if { $shared == 0 } {
-    continue
-  }
+}
+
+# Open the database before the first change
+# The incremental global route guides only the nets that change after it
+# starts. Runs b18 and b18f made these changes before it, and the clock net
+# of bank 1's SRAM, whose buffer stood legal and did not move, was never
+# routed.
+if { [llength $srams] > 0 } {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Move each SRAM's clock pins to a buffer of their own
+set sram_buffers {}
+set clock_touched [dict create]
+foreach inst $srams {
+  set root_net [[$inst findITerm rclk] getNet]
   set root_buffer [[$root_net getFirstOutput] getInst]
   set gate_net [[$root_buffer findITerm A] getNet]
   lassign [[$inst findITerm rclk] getAvgXY] ok x y
@@ -194,8 +209,6 @@ foreach inst [$block getInsts] {
 
 # Legalize and route the SRAM clock buffers
 if { [llength $sram_buffers] > 0 } {
-  remove_fillers
-  global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sram_buffers $inst] < 0 } {
