@@ -169,9 +169,10 @@ foreach inst [$block getInsts] {
 
 # Open the database before the first change
 # The incremental global route guides only the nets that change after it
-# starts. Runs b18 and b18f made these changes before it, and the clock net
-# of bank 1's SRAM, whose buffer stood legal and did not move, was never
-# routed.
+# starts. Runs b18 and b18f made these changes before it, and bank 1's SRAM
+# clock net got no guide and stayed unrouted. Neither connecting its pins
+# again nor moving its buffer later gave it one, so make eco-final guides
+# such a net itself (flow/eco_open.tcl).
 if { [llength $srams] > 0 } {
   remove_fillers
   global_route -start_incremental
