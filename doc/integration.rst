@@ -10,28 +10,27 @@ Figures are for ``COLUMNS = 4``.
 Source of the figures
 ---------------------
 
-Release 1.4 passes the sign-off in both grades but misses the clock skew
-limit, so it is not a release for hand-off. The figures of its runs
-``b17`` and ``b16f`` stand in ``runs/signoff_release14.rst``. The figures
-below come from release 1.2, the hand-off, run ``release11``: one uninterrupted
-``make signoff`` of commit ``7a12a5a`` from a fresh clone for each speed
-grade. Its ECO variants are ``release11_eco`` at 983.04 MHz and
-``release11_1106_eco`` at 1,105.92 MHz. Each sign-off ended with SIGNOFF
-PASS, every own check passed, and every bank channel and array band
-quarter lies within the plan's 60% fill. Both grades come from one RTL and
-one flow and differ in their functional clock, their port budgets and the
-flow variant's results. Where a table gives one value, it holds for both.
+The figures below come from release 1.4, the hand-off, runs ``b18`` and
+``b18f``. Runs ``b16`` and ``b16f`` built each speed grade with one ``make
+signoff-base`` of commit ``217537d`` from a fresh clone. Runs ``b18`` and
+``b18f`` ran the timing ECO of their routed databases again at commit
+``a495b12`` and its last stage at ``332e160``. Their ECO variants are
+``b18_eco`` at 983.04 MHz and ``b18f_eco`` at 1,105.92 MHz. Each sign-off
+ended with SIGNOFF PASS, every own check passed, and every bank channel and
+array band quarter lies within the plan's 60% fill. Both grades come from
+one RTL and one flow and differ in their functional clock, their port
+budgets and the flow variant's results. Where a table gives one value, it
+holds for both.
 
 ==============================  ==========================================================
 Record                          What this page takes from it
 ==============================  ==========================================================
-``runs/signoff_release11.rst``  Flow, sign-off and own checks of both grades. Its title
-                                is *Clean runs of release 1.2*, and this page calls it
+``runs/signoff_release14.rst``  Flow, ECO, sign-off and own checks of both grades. Its
+                                title is *Runs of release 1.4*, and this page calls it
                                 the sign-off record.
 ``runs/signoff.csv``            The sign-off's figures of both grades as numbers, in
                                 the rows ``mxu`` and ``mxu_1106``
-``runs/index.rst``              The rows of ``release11`` and ``release11f`` at commit
-                                ``7a12a5a``
+``runs/index.rst``              The rows of ``b18`` and ``b18f``
 ``README.rst``                  The limit of each figure, from its section Targets
 ==============================  ==========================================================
 
@@ -50,7 +49,8 @@ Both grades place every pin where release 1.1 put it
 (``flow/pin_positions.tcl``), and ``make check-pins`` finds the pins of
 their LEF views equal. The RTL since release 1.1 changes three paths
 within their stages and behaves cycle for cycle as release 1.1 at the
-functional ports.
+functional ports, except that ``res_data`` is now zero in the first cycle
+after a cycle with ``rst_n`` low whatever the power-up state.
 
 Where no record holds a figure, this page says that it was not measured and
 names the command that would measure it.
@@ -65,9 +65,9 @@ models, the clock figures and the power.
 Hand-off views
 --------------
 
-``make views FLOW_VARIANT=release11_eco`` writes the views of the routed
+``make views FLOW_VARIANT=b18_eco`` writes the views of the routed
 block into ``build/views/``, and ``make views GRADE=1106
-FLOW_VARIANT=release11_1106_eco`` into ``build/views_1106/``. None of
+FLOW_VARIANT=b18f_eco`` into ``build/views_1106/``. None of
 them is committed. The target stops when a view is missing or empty. Each Liberty model is written at one
 corner in an OpenROAD session of its own, from the functional constraints
 without input drivers. Its arcs count from the ``clk`` pin with the block's
@@ -94,15 +94,15 @@ File                     Content
 
 No record gives every arc of the two models. Read them from ``mxu_slow.lib``
 and ``mxu_fast.lib`` once ``make views`` has run. On both grades of
-``release11`` the target wrote and checked all nine views and loaded them
-beside a wrapper netlist (sign-off record). Loaded that way, the models
+``b18`` and ``b18f`` the target wrote and checked all nine views and
+loaded them beside a wrapper netlist (sign-off record). Loaded that way, the models
 give these two arcs, which the load step prints:
 
 =============================  ============  ============  ============  ============
 Arc                            983.04 SS     983.04 FF     1,105.92 SS   1,105.92 FF
 =============================  ============  ============  ============  ============
-``op_valid`` setup at ``clk``  86.1 ps       31.6 ps       85.5 ps       30.6 ps
-``clk`` to ``res_valid``       265.3 ps      158.8 ps      266.8 ps      159.7 ps
+``op_valid`` setup at ``clk``  152.1 ps      45.9 ps       85.4 ps       30.6 ps
+``clk`` to ``res_valid``       243.4 ps      144.0 ps      232.9 ps      137.4 ps
 =============================  ============  ============  ============  ============
 
 Placement in the core
@@ -154,7 +154,7 @@ Gram matrix of 16 users          4,096   First operation of a matrix on    First
 ===============================  ======  ================================  ================================  =====
 
 The three figures come from the bench in the sign-off of each grade of
-``release11``, which gave the same counts (sign-off record, and ``bench_bank_read_cycles``,
+``b18``, which gave the same counts (sign-off record, and ``bench_bank_read_cycles``,
 ``bench_accumulate_cycles`` and ``bench_gram_cycles`` in
 ``runs/signoff.csv``). They are cycle counts and do not rest on the SRAM's
 timing.
@@ -193,32 +193,34 @@ which the port budgets count.
 ==============================  ============  =========  ==============  ==============  ==============
 Figure                          Report        Corner     983.04 MHz      1,105.92 MHz    Limit
 ==============================  ============  =========  ==============  ==============  ==============
-Insertion delay, latest sink    clock report  SS         316.3 ps        316.1 ps        350 ps
-Insertion delay, latest sink    clock report  FF         221.0 ps        228.2 ps        350 ps
-Skew                            clock report  SS         72.6 ps         74.5 ps         80 ps
-Skew                            clock report  FF         61.6 ps         74.1 ps         80 ps
-Mean arrival at the flops       clock report  SS         265.3 ps        263.1 ps
-Mean arrival at the flops       clock report  FF         182.4 ps        177.0 ps
-Mean arrival at the registers   sign-off      SS         244.5 ps        242.6 ps
-Mean arrival at the registers   sign-off      FF         168.7 ps        163.8 ps
-Skew                            sign-off      not named  69.0 ps         70.0 ps
-Port skew, ``func``             sign-off      SS         22.4 ps         18.5 ps         5% of period
-Clock-pin slew                  sign-off      TT         34.4 ps         28.3 ps
+Insertion delay, latest sink    clock report  SS         321.2 ps        312.4 ps        350 ps
+Insertion delay, latest sink    clock report  FF         223.0 ps        211.7 ps        350 ps
+Skew                            clock report  SS         72.1 ps         62.1 ps         80 ps
+Skew                            clock report  FF         53.3 ps         46.4 ps         80 ps
+Mean arrival at the flops       clock report  SS         278.0 ps        275.0 ps
+Mean arrival at the flops       clock report  FF         192.3 ps        188.6 ps
+Mean arrival at the registers   sign-off      SS         255.8 ps        253.3 ps
+Mean arrival at the registers   sign-off      FF         177.7 ps        174.4 ps
+Skew                            sign-off      not named  63.7 ps         55.4 ps
+Port skew, ``func``             sign-off      SS         23.2 ps         18.0 ps         5% of period
+Clock-pin slew                  sign-off      TT         27.1 ps         31.0 ps
 ==============================  ============  =========  ==============  ==============  ==============
 
 Every figure in the table is *SRAM typical*. The SRAM clock pins are sinks
-of the clock report, and their load, taken from the typical view, sits on
-the nets one level above the register leaves (*MXU specification*, section
-Clock tree). The clock report's figures stand in the sign-off record,
+of the clock report. Each SRAM's two pins hang on a buffer of their own,
+fed from the net above its bank's root buffer, and their load comes from
+the typical view (*MXU specification*, section Clock tree). The clock
+report's figures stand in the sign-off record,
 section Own checks, and the sign-off's in its section Sign-off. The clock
 report's mean is over the flops alone, and the sign-off's over the
 registers by its own extraction, so the two differ. The port skew limit is
 5% of the period, 50.9 ps at 983.04 MHz and 45.2 ps at 1,105.92 MHz,
-within which the registers at the ports must lie from the mean. The port skew above is the ``func`` mode's over its 794
-registers at the ports, largest at SS, from the check
+within which the registers at the ports must lie from the mean. The port
+skew above is the ``func`` mode's over its registers at the ports, 792 at
+983.04 MHz and 794 at 1,105.92 MHz, largest at SS, from the check
 ``port_skew/func/SS/clk`` in the sign-off's ``report.json`` under
 ``build/signoff/mxu/`` or ``build/signoff/mxu_1106/``. The sign-off's
-summary figure ``port_skew_ns`` in its report (48.3 ps and 50.2 ps) is
+summary figure ``port_skew_ns`` in its report (39.1 ps and 34.9 ps) is
 the ``shift`` mode's, which counts every register against a limit of
 0.5 ns.
 
@@ -263,21 +265,22 @@ The slack of both grades is *SRAM typical* (sign-off record):
 =======  ======  ================  ================  ================  ================
 Mode     Corner  Setup, 983.04     Hold, 983.04      Setup, 1,105.92   Hold, 1,105.92
 =======  ======  ================  ================  ================  ================
-func     SS      +26.6 ps          +11.4 ps          +10.7 ps          +21.1 ps
-func     TT      +203.5 ps         +14.7 ps          +156.6 ps         +16.8 ps
-func     FF      +285.3 ps         +9.3 ps           +220.5 ps         +10.3 ps
-shift    SS      +5.43 ns          +11.4 ps          +5.48 ns          +21.1 ps
-shift    TT      +5.55 ns          +14.7 ps          +5.58 ns          +16.8 ps
-shift    FF      +5.59 ns          +9.3 ps           +5.61 ns          +10.3 ps
+func     SS      +18.9 ps          +14.6 ps          +9.8 ps           +16.2 ps
+func     TT      +183.9 ps         +15.7 ps          +150.8 ps         +11.7 ps
+func     FF      +259.3 ps         +9.0 ps           +209.0 ps         +10.9 ps
+shift    SS      +5.32 ns          +14.6 ps          +5.45 ns          +16.2 ps
+shift    TT      +5.46 ns          +15.7 ps          +5.55 ns          +11.7 ps
+shift    FF      +5.54 ns          +9.0 ps           +5.60 ns          +10.9 ps
 =======  ======  ================  ================  ================  ================
 
-At 983.04 MHz the worst setup path runs inside the rotation unit, from
-``rsqrt.reciprocal[9]`` to ``scaled_high[1][19]``, and the worst hold
-path, at FF, is a scan hop from bank 0's ``lookup_i[19]`` into bank 1's
-``lookup_q[4]``. At 1,105.92 MHz the worst setup path runs from the
-sequencer's ``operation_q[5]`` into the enable of column 3's clock gate,
-and the worst hold path, at FF, from ``multiply_bank[1]`` to
-``product_bank[1]`` of column 3. Every one of them lies inside the block.
+At 983.04 MHz the worst setup path runs from the sequencer's
+``operation_q[2]`` into ``a_chain[0][10]`` of column 0's operand staging,
+and the worst hold path, at FF, is a scan hop from bank 12's
+``lookup_i[9]`` into bank 13's ``crossbar_q[12]``. At 1,105.92 MHz the
+worst setup path runs from the sequencer's ``operation_q[5]`` into the
+enable of column 1's clock gate, and the worst hold path, at FF, is a scan
+hop from column 2's ``coefficient_a_q[1]`` into column 1's
+``coefficient_a_q[2]``. Every one of them lies inside the block.
 
 Reset
 -----
@@ -303,7 +306,7 @@ pin, so nothing is accepted at an edge that ends a cycle with ``rst_n`` low.
 *MXU interface*, section Reset, gives every case. Two checks cover it.
 
 * The four-state reset check (``make xprop``) passed on the RTL and on the
-  synthesized netlist in the own checks of runs ``b16f`` and ``b17``. It
+  synthesized netlist in the own checks of runs ``b18`` and ``b18f``. It
   starts with every register and SRAM word unknown and holds ``rst_n`` low
   for one cycle and, in a second run, for three. From the first cycle after
   the first one with ``rst_n`` low, it expects ``res_valid`` and
@@ -325,8 +328,7 @@ Scan
 Item                       Value
 =========================  ===========================================================
 Chains                     16, from ``scan_in[i]`` to ``scan_out[i]``
-Lengths                    577 or 578 flops on ``release11_eco`` and
-                           ``release11_1106_eco``
+Lengths                    580 or 581 flops on ``b18_eco`` and ``b18f_eco``
 Order file                 ``scan_chains.txt`` beside the placed database, and
                            ``mxu_scan_chains.txt`` among the views
 Shift clock                ``clk`` at up to 100 MHz, the 10 ns of the ``shift`` mode
@@ -341,13 +343,13 @@ flops stay inside a region. The order file gives the order
 of every chain. For each chain it has a line ``chain <i> <flops>
 scan_in[<i>] scan_out[<i>]``, followed by the flops from ``scan_in[i]`` to
 ``scan_out[i]``, one instance name a line. The chain lines give the lengths
-of a run, and ``make scan FLOW_VARIANT=release11_eco SCAN_ODB=<database>``
+of a run, and ``make scan FLOW_VARIANT=b18_eco SCAN_ODB=<database>``
 prints them for the database that it flushes.
 
 Each flop passes its ``QN`` output to the next flop's scan input, so the
 data is inverted at every flop. ``make scan`` prints the resulting polarity
-of every chain. On both grades of ``release11`` it found the chains of the
-routed netlist as the order file gives them and passed after 3,210 shift
+of every chain. On both grades of ``b18`` it found the chains of the
+routed netlist as the order file gives them and passed after 3,225 shift
 cycles over all 16 chains (sign-off record).
 
 ``scan_en`` drives the ``SE`` pin of every scan flop and of every clock
@@ -370,7 +372,7 @@ supply, 17.5 mV, on each rail (*MXU specification*, section Power grid).
 Figure                      983.04 MHz        Left for the      1,105.92 MHz      Left for the
                                               core's grid                         core's grid
 ==========================  ================  ================  ================  ================
-Power at the workload, TT   95.98 mW                            102.07 mW
+Power at the workload, TT   96.44 mW                            102.37 mW
 Static drop, VDD            1.28% (8.97 mV)   1.22% (8.53 mV)   1.37% (9.57 mV)   1.13% (7.93 mV)
 Static drop, VSS            1.31% (9.14 mV)   1.19% (8.36 mV)   1.39% (9.76 mV)   1.11% (7.74 mV)
 ==========================  ================  ================  ================  ================

@@ -112,12 +112,18 @@ b15f        d7c876f   ECO round 1,        +3.3       0            +2.8    none  
                       round 2 stopped
 b15f        f32647e   ECO round 3,        +25.0      0            +2.8    none       0      8,770.9      ``signoff_release13.rst``
                       sign-off
-                      rounds, sign-off
 b16         217537d   global route        -1.0       -1.5         +10.0   none       n/a    8,770.9      ``signoff_release14.rst``
 b16         217537d   GDS, three ECO      +25.9      0            +9.5    none       0      8,770.9      ``signoff_release14.rst``
 b16f        217537d   global route        -31.3      -231.4       +9.8    none       n/a    8,770.9      ``signoff_release14.rst``
 b16f        217537d   GDS, ECO round 1    +14.7      0            +5.6    none       0      8,770.9      ``signoff_release14.rst``
 b17         e387f79   ECO of b16, three   +25.9      0            +9.5    none       0      8,770.9      ``signoff_release14.rst``
+                      rounds, sign-off
+b18         332e160   ECO of b16, SRAM    +18.9      0            +9.0    none       0      8,770.9      ``signoff_release14.rst``
+                      clock buffers,
+                      sign-off
+b18f        332e160   ECO of b16f, SRAM   +9.8       0            +10.9   none       0      8,770.9      ``signoff_release14.rst``
+                      clock buffers,
+                      sign-off
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
@@ -141,7 +147,10 @@ change, on ``b15``'s database, with the sign-off's figures. ``b15f`` is
 the 1,105.92 MHz grade of ``b15``, whose ECO stage ran again at commit
 ``f32647e``. Their slack comes from the flow's own constraints, which
 leave ``scan_en`` free. ``b17`` is the ECO of ``b16``'s routed database at
-``e387f79``, in ``b16``'s build, with the sign-off's figures. Runs ``power1`` to ``power4`` ran the RTL of
+``e387f79``, in ``b16``'s build, with the sign-off's figures. ``b18`` and
+``b18f`` are the ECO of ``b16``'s and ``b16f``'s routed databases, its
+rounds at ``a495b12`` and its last stage at ``332e160``, with the
+sign-off's figures. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and
 fast corners. The DRC count of final07 is the sign-off deck's over its

@@ -112,7 +112,7 @@ The clock report's skew misses its 80 ps limit in both grades, with the
 flops arriving from 248.8 to 340.5 ps at SS at 983.04 MHz and from 250.0
 to 340.9 ps at 1,105.92 MHz. Run ``b15`` of commit ``d7c876f`` had
 68.5 ps at 983.04 MHz. Section Clock skew gives the cause.
-``signoff/pending`` lists both misses. The release bars (``--release``)
+``signoff/pending`` listed both misses until runs ``b18`` and ``b18f``. The release bars (``--release``)
 were not run on these builds.
 
 Run b17: the scan-enable net of bank 12
@@ -259,7 +259,127 @@ before, so the first change went out of the flow again (commit
 flop then arrives at 321.3 ps and the SRAMs from 261.8 to 291.1 ps at SS.
 Its hold misses, at most -7.0 ps at FF and -1.2 ps at SS, are scan hops
 into bank 1's ``crossbar_i`` flops. No repair ran after the change, so
-these are what a repair round would start from. Slack in this table is from the flow's constraints with the
-scan inputs' setup left to the shift mode, as in the ECO. The change
-belongs in the tree stage (``flow/cts_finish.tcl``) and needs a new layout
-of both grades, which was not made.
+these are what a repair round would start from. Slack in this table is
+from the flow's constraints with the scan inputs' setup left to the shift
+mode, as in the ECO.
+
+Runs b18 and b18f: a clock buffer for each SRAM
+-----------------------------------------------
+
+From commit ``a495b12`` on, the ECO's first round begins with the second
+change above (``flow/eco.tcl``). Each SRAM's two clock pins leave the net
+below the bank's root buffer for a ``BUFx12f`` of their own, fed from the
+net above that buffer and placed 3 um west of the pins. Only the new
+buffers are legalized, the 48 touched nets are routed again and the result
+is extracted before the round's repair, which then meets hold on the moved
+clock. The step stays in the ECO rather than the tree stage because the
+tree stage's placement estimate does not show the miss.
+
+Run ``b18`` ran the ECO of ``b16``'s routed database at ``a495b12``, in
+``b16``'s clone and build, as ``make eco ECO_FROM=b16 ECO_VARIANT=b18_eco``,
+then ``make route-check`` and ``scripts/signoff_all.sh b18_eco 7 983``, at
+7 threads. Run ``b18f`` did the same for ``b16f`` with ``GRADE=1106``,
+side by side. Every stage before the ECO is ``b16``'s or ``b16f``'s, and no
+file that builds them changed between ``217537d`` and ``a495b12``.
+
+=========================================  ==================  ==================
+ECO figure                                 ``b18_eco``         ``b18f_eco``
+=========================================  ==================  ==================
+Router's violations after the clock step   248, then 0         221, then 0
+Round 1, input: setup SS, hold FF          +19.0, -7.0 ps      +1.5, -3.2 ps
+Round 1, repair                            89 hold buffers,    17 hold buffers,
+                                           ``net11269`` split  18 buffers, 91 cells
+                                           behind 4 buffers    resized
+Round 1, rerouted: setup SS, hold FF       +18.9, +9.0 ps      +9.8, +10.9 ps
+Round 2, rerouted: setup SS, hold FF       +27.2, +9.0 ps      +7.7, +11.0 ps
+Rounds 2 and 3                             round 1 kept        round 1 kept
+Clock report after round 1, SS             321.2, 72.1 ps      312.4, 62.1 ps
+Clock report after round 1, FF             223.0, 53.3 ps      211.7, 46.4 ps
+Slew misses after the last round           0                   0
+=========================================  ==================  ==================
+
+The router's violations are those after its first iteration on the
+touched nets, and each run ended with none. Round 2 of ``b18`` fell as far
+short of the ECO's hold goal of +10 ps at FF as round 1, so the ECO kept
+round 1. Round 2 of ``b18f`` lost 2.1 ps of setup in rerouting and was not
+kept either. Round 3 of each run repeated round 2's changes exactly and
+kept round 1 again. From commit ``acfe2c7`` on, a round whose input the
+round before kept passes it on unchanged. The faster grade's rounds 2 and 3
+did not stop on RSZ-0074 this time.
+
+The first sign-off of each run failed ``routing``, ``lvs`` and
+``parasitics`` on one net, the same in both grades::
+
+   fail opens | 1 of 77717 signal nets open: eco_sram_clock_7_net (u_banks[1].u_bank.u_sram.macro/wclk on M4 at 31.970 33.852 um does not reach eco_sram_clock_7/Y)
+
+The net had no wire in any database from the clock step on. The step made
+its buffers and nets before it started the incremental global route, which
+guides only the nets that change after it starts. Every other new buffer
+moved when it was legalized, which took its nets up again, but bank 1's
+stood on a legal site. The router's recount found nothing, since an
+unrouted net breaks no rule. Commit ``a751861`` starts the incremental
+route before the first change and adds ``make eco-final``, which routes
+every signal net that the last round left without wires
+(``flow/eco_open.tcl``) before the final report and GDS. On both
+databases it found that one net alone, but the incremental global route
+gave it no guide, neither after its pins were connected again nor after
+its buffer moved, and the stage stopped on the net still open. The buffer
+and the pins lie 3 um apart. From commit ``332e160`` on, the stage guides
+such a net itself on M2 to M4 over the global cells of its pins. Each run
+then ran ``make eco-final`` at ``332e160`` in its clone. With the clone
+moved to commit ``9654bff``, which empties ``signoff/pending`` and changes
+a comment, it ran ``make route-check`` beside ``scripts/signoff_all.sh``,
+at 7 threads each.
+
+The first ``make route-check`` of ``b18f`` was killed by the kernel for
+lack of memory (make's error 137), with the two sign-offs and the other
+recount on the machine. It was run again alone after the sign-off
+command and found no violation.
+
+==================================  ==================  ==================
+Figure                              ``b18_eco``         ``b18f_eco``
+==================================  ==================  ==================
+Verdict                             PASS, 27 checks     PASS, 27 checks
+Setup slack, func, SS, TT, FF       +18.9, +183.9,      +9.8, +150.8,
+                                    +259.3 ps           +209.0 ps
+Hold slack, func, SS, TT, FF        +14.6, +15.7,       +16.2, +11.7,
+                                    +9.0 ps             +10.9 ps
+Worst slew at FF                    0.2704 ns           0.303 ns, ``SE``
+                                                        of ``pair_b[1][0]``
+Power at the workload, TT           96.44 mW            102.37 mW
+Worst clock slew at registers, TT   27.1 ps             31.0 ps
+Static IR drop, VDD and VSS         1.28%, 1.31%        1.37%, 1.39%
+Synthesized cells                   69,837              69,837
+Mutants, all and control            29/30, 20/20        29/30, 20/20
+Lines and branches                  100%, 100%          100%, 100%
+==================================  ==================  ==================
+
+=======================================  ==================  ==================
+Own check                                ``b18_eco``         ``b18f_eco``
+=======================================  ==================  ==================
+Floorplan and scan targets               pass                pass
+Fill of the channels                     55.1% to 58.6%      56.0% to 59.4%
+Fill of the band quarters                54.2% to 58.5%      55.4% to 60.0%
+Insertion delay, skew at SS              321.2, 72.1 ps      312.4, 62.1 ps
+Insertion delay, skew at FF              223.0, 53.3 ps      211.7, 46.4 ps
+SLVT share                               17.2%               19.4%
+Scan flush, four-state reset, views      pass                pass
+=======================================  ==================  ==================
+
+At SS the SRAMs now arrive from 261.3 to 294.4 ps in ``b18_eco`` and from
+263.0 to 304.9 ps in ``b18f_eco``, and the latest flop at 321.2 and
+312.4 ps. The scan flush passed after 3,225 shift cycles in both.
+``runs/release14_b18_eco.png`` and ``runs/release14_b18f_eco.png`` show the
+two blocks with the colours of the picture above. The views' arcs stand in
+the *MXU integration notes*, section Hand-off views.
+
+Release bars
+------------
+
+On the same builds, these two commands ran the release bars of each
+grade, each in the clone of its run, beside the last own checks::
+
+    signoff run signoff/mxu.toml -D variant=b18_eco --release -j 6 --out build/signoff/release_b18
+    signoff run signoff/mxu_1106.toml -D variant=b18f_eco --release -j 6 --out build/signoff/release_b18f
+
+Both were still running when this record was written.
