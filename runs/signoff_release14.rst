@@ -382,4 +382,11 @@ grade, each in the clone of its run, beside the last own checks::
     signoff run signoff/mxu.toml -D variant=b18_eco --release -j 6 --out build/signoff/release_b18
     signoff run signoff/mxu_1106.toml -D variant=b18f_eco --release -j 6 --out build/signoff/release_b18f
 
-Both were still running when this record was written.
+==============  ======================================================================  ======
+Grade           Verdict                                                                 Time
+==============  ======================================================================  ======
+983.04 MHz      SIGNOFF PASS mxu: 28 passed; not applicable: lock, frozen, antenna,     1,930 s
+                rebuilt, levels, faults
+1,105.92 MHz    SIGNOFF PASS mxu_1106: 28 passed; not applicable: lock, frozen,         2,069 s
+                antenna, rebuilt, levels, faults
+==============  ======================================================================  ======
