@@ -334,9 +334,9 @@ fill-report:
 # session of its own from the last round's database and extracted
 # parasitics. A round whose input meets the slack goals, or which the round
 # before kept as its own input, passes it on unchanged. The last round's
-# database goes to the flow's final report and GDS steps. Run b14's second
-# round left hold at +6.8 ps at the fast corner, under the goal, so a third
-# round repairs on that round's extraction. A round that stops on RSZ-0074
+# database goes to the flow's final report and GDS steps. A second round
+# can leave hold under the goal at the fast corner, so a third round
+# repairs on that round's extraction. A round that stops on RSZ-0074
 # runs again without rebuffering (flow/eco.tcl). Every round splits the
 # loads of nets whose slew its repair cannot mend.
 ECO_INPUTS = 1_2_yosys.v 1_synth.odb 1_synth.sdc scan_chains.txt
@@ -367,8 +367,7 @@ eco-run:
 	$(MAKE) eco-final
 
 # Route the nets that the last round left without wires (flow/eco_open.tcl),
-# then write the final report and the GDS. Runs b18 and b18f left the SRAM
-# clock net of bank 1 so, and this stage routed it on their databases.
+# then write the final report and the GDS.
 .PHONY: eco-final
 eco-final:
 	cp $(RESULTS)/eco_round$(ECO_ROUNDS).sdc $(RESULTS)/6_1_fill.sdc

@@ -584,15 +584,13 @@ SRAM input and gives it to the read path's setup. The write data come from
 a register a short hop away and give up as much. Off the leaves, the two
 pins of 25 fF each no longer slow the registers' clock.
 
-On the routed block those two pins sit at the far end of the net below the
-bank's root buffer, which the router lays on M2 and M3 like a leaf net, and
-they slowed the far leaf buffers of that net by up to 147 ps of input slew.
-The timing ECO's first round therefore moves each SRAM's clock pins to a
-``BUFx12f`` of their own, fed from the net above the root buffer and placed
-3 um west of the pins, before it repairs hold. The SRAM stays one buffer
-ahead of the registers beside it. This took the routed skew at the slow
-corner from 91.7 to 72.1 ps at 983.04 MHz and from 90.9 to 62.1 ps at
-1,105.92 MHz (run record ``signoff_release14.rst``).
+On the routed block the net below each bank's root buffer lies on M2 and M3
+like a leaf net, and the two pins at its far end would slow the far leaf
+buffers of that net too much for the skew limit. The timing ECO's first
+round therefore moves each SRAM's clock pins to a ``BUFx12f`` of their own,
+fed from the net above the root buffer and placed 3 um west of the pins,
+before it repairs hold. The SRAM stays one buffer ahead of the registers
+beside it.
 
 The farthest sinks lie about 340 um of Manhattan distance from the root. At
 the slow corner a trunk stage of LVT BUFx16f and M5 wire costs about 0.5 ps

@@ -184,8 +184,8 @@ foreach group $register_groups index [lsearch -all $register_groups *] {
 # The spare groups stand all over the core. On the functional registers'
 # tap they were its latest sinks, 1 ps inside the insertion limit at the tree
 # stage. Four taps of their own with trees below reached flops in two
-# channels and the band through long leaf wires, and four pins saw 68.8 ps
-# of clock slew at the typical corner (run b14). A tap at each group and a
+# channels and the band through long leaf wires, and gave some pins near
+# 70 ps of clock slew at the typical corner. A tap at each group and a
 # few regional taps above them keep every leaf wire within the group.
 set spare_group_items [dict create]
 foreach item $spare_items {

@@ -158,15 +158,13 @@ export SETUP_SLACK_MARGIN     = 0
 export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route_report.tcl
 
 # ECO
-# The ECO repairs on placement estimates of the nets it changes, which came
-# out 24 ps optimistic for setup at the slow corner on release3_eco and
-# release5_eco, and 1.3 ps for hold at the fast corner on release5_eco. It
-# therefore repairs to margins of its own, and a second round repairs on the
-# extracted parasitics when the rerouted slack misses a goal. The goals keep
-# the slack of the first signed-off run, release_eco2. A wider hold margin
-# fills the bank channels, where most endpoints near it are scan inputs.
-# Between 10 and 11 ps release5_eco had 141 endpoints at the fast corner,
-# between 10 and 15 ps release3_eco had 1,440.
+# The ECO repairs on placement estimates of the nets it changes, which come
+# out about 24 ps optimistic for setup at the slow corner and 1.3 ps for
+# hold at the fast corner. It therefore repairs to margins of its own, and a
+# second round repairs on the extracted parasitics when the rerouted slack
+# misses a goal. The goals sit a few picoseconds above the sign-off floors.
+# A wider hold margin fills the bank channels, where most endpoints near it
+# are scan inputs, some 1,400 of them within 15 ps at the fast corner.
 # Each ECO round reads the constraints afresh on its extracted tree, so that
 # the port budgets count from the mean arrival that the sign-off finds
 # (flow/eco.tcl).

@@ -142,10 +142,10 @@ foreach corner {slow fast} {
 # Give each SRAM's clock pins a buffer of their own
 # The tree stage hangs both clock pins of each SRAM (50 fF) on the net below
 # the bank's root buffer, beside its farthest leaf buffers. The global router
-# guides that net on M1 to M3 like a leaf net, and on run b16 the far leaves
-# of bank 15 saw 147 ps of input slew, which set 91.7 ps of skew at the slow
-# corner. The tree stage's placement estimate gave 71.1 ps and does not show
-# this, so the change is made on the routed database. Each SRAM's pins move
+# guides that net on M1 to M3 like a leaf net, and the pins' load then gives
+# the far leaf buffers up to about 150 ps of input slew and the tree some
+# 90 ps of skew at the slow corner. The tree stage's placement estimate
+# does not show this, so the change is made on the routed database. Each SRAM's pins move
 # to a BUFx12f fed from the net above the root buffer, 3 um west of the pins,
 # so that the SRAM stays one buffer ahead of the registers beside it. The
 # touched nets are routed and extracted before the repair below, which then
@@ -169,10 +169,8 @@ foreach inst [$block getInsts] {
 
 # Open the database before the first change
 # The incremental global route guides only the nets that change after it
-# starts. Runs b18 and b18f made these changes before it, and bank 1's SRAM
-# clock net got no guide and stayed unrouted. Neither connecting its pins
-# again nor moving its buffer later gave it one, so make eco-final guides
-# such a net itself (flow/eco_open.tcl).
+# starts. It can still leave a new clock net without a guide, and make
+# eco-final routes any net left open (flow/eco_open.tcl).
 if { [llength $srams] > 0 } {
   remove_fillers
   global_route -start_incremental
@@ -236,10 +234,9 @@ if { [llength $sram_buffers] > 0 } {
 
 # Count the port budgets from the mean arrival on the extracted tree
 # The database's constraints name the register that stood nearest the mean
-# clock arrival when the flow wrote them. The ECO of release10_eco repaired
-# against that register and saw +26.6 ps of setup where the sign-off, which
-# finds the register nearest the mean on its own extraction, saw +9.8 ps on
-# a path from rst_n.
+# clock arrival when the flow wrote them. The sign-off finds that register
+# on its own extraction, and a repair against the stale one can see up to
+# about 17 ps more setup slack on the port paths than the sign-off does.
 set ::clock_tree_built 1
 source $::env(MXU_SDC)
 set_propagated_clock [all_clocks]
@@ -250,9 +247,9 @@ puts "ECO: round $round counts the port budgets from the extracted tree"
 # repair, and so also time scan_en and scan_in against the functional clock
 # with the data budget. The sign-off holds scan_en at 0 in the functional
 # mode and times both ports in the shift mode at 100 MHz with a 4 ns budget.
-# On the routed databases of release10 those functional-clock paths to the
-# SE pins set the ECO's worst setup slack, and rebuffering their enable
-# tree stopped the second round with RSZ-0074 in both grades.
+# Those functional-clock paths to the SE pins would set the ECO's worst
+# setup slack, and rebuffering the enable tree for them can stop a round
+# with RSZ-0074.
 set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 report_slack "round $round, input"
 report_slew "round $round, input"
@@ -265,10 +262,10 @@ proc shortfall { } {
 }
 
 # Pass a database that meets the goals on unchanged
-# Each round estimates the nets it changes from placement. On release5_eco
-# the rerouted nets of its slew-repair buffers were up to four times as
-# resistive as estimated, and the worst path lost 39 ps against the
-# estimate. A later round repairs such paths on their extracted parasitics.
+# Each round estimates the nets it changes from placement. The rerouted
+# nets of slew-repair buffers can be up to four times as resistive as
+# estimated, so a later round repairs such paths on their extracted
+# parasitics.
 set input_slews [sta::max_slew_violation_count]
 set input_shortfall [shortfall]
 if { $round > 1 && $input_slews == 0 && $input_shortfall == 0.0 } {
@@ -281,7 +278,7 @@ if { $round > 1 && $input_slews == 0 && $input_shortfall == 0.0 } {
 
 # Pass on a database that the round before kept as its input
 # The repair is deterministic, so this round would make the same changes
-# and keep its input again, as round 3 of runs b18 and b18f did.
+# and keep its input again.
 if { [file exists [file rootname $odb_file].kept] } {
   puts "ECO: round $round, the round before kept its input, which passes on unchanged"
   file copy -force $odb_file $output.odb
@@ -305,19 +302,17 @@ global_route -start_incremental
 # The repair estimates the nets it changes from placement, and routed wires
 # here come out slower than that, so it aims 10% below each limit. A later
 # round repairs what rerouting still leaves over. The margin also makes the
-# repair buffer every net within it, and at 30% it split a select net of
-# release5 at 235 ps that had 22 ps of setup slack, which lost 26 ps on
-# the worst path. Untouched nets keep their extracted parasitics.
+# repair buffer every net within it. At 30% it splits select nets that
+# have setup slack to spare and slows the worst path by some 25 ps. Untouched nets keep their extracted parasitics.
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -verbose
 report_slew "round $round, after slew repair"
 
 # Split the loads of nets that still miss slew
 # repair_design cannot mend a net whose driver is already the largest
-# buffer while the net's placement estimate meets the limit. On run b16 the
-# scan-enable net of bank 12 drove 92 SE pins from a BUFx24 over M2 and M3
-# and kept 0.334 ns of slew at the fast corner through all three rounds.
-# The loads of such a net are cut by rows into groups of at most 24, each
+# buffer while the net's placement estimate meets the limit, such as a
+# bank's scan-enable net of some 90 SE pins routed on M2 and M3 behind a
+# BUFx24. The loads of such a net are cut by rows into groups of at most 24, each
 # behind a buffer of its own at the group's centre.
 tee -quiet -variable slew_report { report_check_types -max_slew -violators }
 set split_nets [dict create]
@@ -363,9 +358,8 @@ report_slew "round $round, after splitting [dict size $split_nets] nets"
 
 # Repair setup and hold
 # A later round's rebuffering can stop with RSZ-0074 on a net whose global
-# route the round before rebuilt (review row C10). Runs b14f and b15f
-# stopped so in round 2, with round 1's database short of the setup and
-# hold goals. Such a round ends with a retry file, and make runs it again
+# route the round before rebuilt (review row C10). Such a round ends with
+# a retry file, and make runs it again
 # with MXU_ECO_SKIP_BUFFERING set, so that it sizes and swaps pins but
 # neither rebuffers nor clones. A retry that stops too keeps its input.
 set options [list -setup -hold -verbose -setup_margin $::env(MXU_ECO_SETUP_MARGIN) \
@@ -479,8 +473,8 @@ source $::env(MXU_ROOT)/scripts/clock_report.tcl
 
 # Keep the input where this round left more misses
 # A later round changes few cells, but the nets that it changes are again
-# estimated from placement. On release5_rounds it made the worst path
-# 2.1 ps slower, so its result stands only if it is no worse than its input.
+# estimated from placement and can make the worst path slower, so its
+# result stands only if it is no worse than its input.
 set slews [sta::max_slew_violation_count]
 set result_shortfall [shortfall]
 if { $round > 1 && ($slews > $input_slews

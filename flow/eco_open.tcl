@@ -35,10 +35,10 @@ foreach net $nets {
 }
 
 # Guide a net over the global cells that hold its pins
-# The incremental global route gave no guides to bank 1's SRAM clock net of
-# runs b18 and b18f, whose buffer and pins lie 3 um apart, neither after
-# the pins were connected again nor after the buffer moved, and the
-# detailed router passes a net without guides by. The net gets a guide on
+# The incremental global route can leave a short net without guides, such
+# as an SRAM clock net whose buffer lies 3 um from the pins, even after its
+# pins are connected again, and the detailed router passes a net without
+# guides by. The net gets a guide on
 # every layer from the lowest routing layer to its highest pin layer.
 proc guide_net { net } {
   set block [ord::get_db_block]
