@@ -95,8 +95,8 @@ while { [gets $boundary line] >= 0 } {
       dict set port_locations $port [inst_centre [[lindex $loads 0] getInst]]
 
       # Take the port buffer's output, so that no patch logic meets the port
-      # Run b15-metal joined the rst_n port itself, and the sign-off's port
-      # buffer check failed.
+      # The sign-off's port buffer check fails when patch logic joins the
+      # port net itself.
       foreach iterm $loads {
         set inst [$iterm getInst]
         if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {

@@ -93,17 +93,15 @@ write_def $work/input.def
 step "wrote $work/input.def"
 
 # Route, splice and check until no marker names a patch net
-# The scratch session holds other nets as special wiring. On run b14-metal
-# the router kept no corner spacing to those wires there, and the sign-off
-# found 42 corner spacing markers between patch and held wires. Each pass
+# The scratch session holds other nets as special wiring, and the router
+# keeps no corner spacing to those wires there. Each pass
 # checks the spliced database with the router's rule check and puts a layer
 # blockage, the layer's spacing wider than the marker on all sides, over
 # each marker that names a patch net, and the next pass routes the patch
-# around all blockages so far. A trial on run b15's routed base went from 33
-# markers to 8 and 2 in three passes. Blockages two tracks wider left the
-# router 12 violations that it could not mend. The rule check also marks shapes of the base
-# that the router and the sign-off accept, 267 on the routed base of run
-# b15, so markers that name no patch net are counted and left.
+# around all blockages so far. Blockages two tracks wider leave the router
+# violations that it cannot mend. The rule check also marks shapes of the
+# base that the router and the sign-off accept, so markers that name no
+# patch net are counted and left.
 # Find the boxes to check: the pins' box of each patch net, grown by 3 um,
 # with overlapping boxes merged
 proc boxes_overlap { a b } {
