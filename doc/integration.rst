@@ -10,12 +10,13 @@ Figures are for ``COLUMNS = 4``.
 Source of the figures
 ---------------------
 
-The figures below come from release 1.4, the hand-off, runs ``b18`` and
-``b18f``. Runs ``b16`` and ``b16f`` built each speed grade with one ``make
-signoff-base`` of commit ``217537d`` from a fresh clone. Runs ``b18`` and
-``b18f`` ran the timing ECO of their routed databases again at commit
-``a495b12`` and its last stage at ``332e160``. Their ECO variants are
-``b18_eco`` at 983.04 MHz and ``b18f_eco`` at 1,105.92 MHz. Each sign-off
+The figures below come from release 1.4, the hand-off. Run ``b19`` built
+the 983.04 MHz grade with one ``make signoff`` of the release commit,
+``a097ec5``, from a fresh clone, and its ECO variant is ``b19_eco``. The
+1,105.92 MHz grade is not signed off at that commit (README, section
+Releases). Its figures come from variant ``b18f_eco`` of run ``b18f``,
+whose stages up to the final report ran at ``217537d``, its ECO rounds at
+``a495b12`` and its last ECO stage at ``332e160``. Each sign-off
 ended with SIGNOFF PASS, every own check passed, and every bank channel and
 array band quarter lies within the plan's 60% fill. Both grades come from
 one RTL and one flow and differ in their functional clock, their port
@@ -30,7 +31,7 @@ Record                          What this page takes from it
                                 the sign-off record.
 ``runs/signoff.csv``            The sign-off's figures of both grades as numbers, in
                                 the rows ``mxu`` and ``mxu_1106``
-``runs/index.rst``              The rows of ``b18`` and ``b18f``
+``runs/index.rst``              The rows of ``b19`` and ``b18f``
 ``README.rst``                  The limit of each figure, from its section Targets
 ==============================  ==========================================================
 
@@ -65,7 +66,7 @@ models, the clock figures and the power.
 Hand-off views
 --------------
 
-``make views FLOW_VARIANT=b18_eco`` writes the views of the routed
+``make views FLOW_VARIANT=b19_eco`` writes the views of the routed
 block into ``build/views/``, and ``make views GRADE=1106
 FLOW_VARIANT=b18f_eco`` into ``build/views_1106/``. None of
 them is committed. The target stops when a view is missing or empty. Each Liberty model is written at one
@@ -93,8 +94,8 @@ File                     Content
 =======================  ==========================================================
 
 No record gives every arc of the two models. Read them from ``mxu_slow.lib``
-and ``mxu_fast.lib`` once ``make views`` has run. On both grades of
-``b18`` and ``b18f`` the target wrote and checked all nine views and
+and ``mxu_fast.lib`` once ``make views`` has run. In runs
+``b19`` and ``b18f`` the target wrote and checked all nine views and
 loaded them beside a wrapper netlist (sign-off record). Loaded that way, the models
 give these two arcs, which the load step prints:
 
@@ -153,8 +154,8 @@ Gram matrix of 16 users          4,096   First operation of a matrix on    First
                                          ``op_data``                       matrix
 ===============================  ======  ================================  ================================  =====
 
-The three figures come from the bench in the sign-off of each grade of
-``b18``, which gave the same counts (sign-off record, and ``bench_bank_read_cycles``,
+The three figures come from the bench in the sign-off of
+``b19`` and ``b18f``, which gave the same counts (sign-off record, and ``bench_bank_read_cycles``,
 ``bench_accumulate_cycles`` and ``bench_gram_cycles`` in
 ``runs/signoff.csv``). They are cycle counts and do not rest on the SRAM's
 timing.
@@ -193,17 +194,17 @@ which the port budgets count.
 ==============================  ============  =========  ==============  ==============  ==============
 Figure                          Report        Corner     983.04 MHz      1,105.92 MHz    Limit
 ==============================  ============  =========  ==============  ==============  ==============
-Insertion delay, latest sink    clock report  SS         321.2 ps        312.4 ps        350 ps
-Insertion delay, latest sink    clock report  FF         223.0 ps        211.7 ps        350 ps
-Skew                            clock report  SS         72.1 ps         62.1 ps         80 ps
-Skew                            clock report  FF         53.3 ps         46.4 ps         80 ps
-Mean arrival at the flops       clock report  SS         278.0 ps        275.0 ps
-Mean arrival at the flops       clock report  FF         192.3 ps        188.6 ps
-Mean arrival at the registers   sign-off      SS         255.8 ps        253.3 ps
-Mean arrival at the registers   sign-off      FF         177.7 ps        174.4 ps
-Skew                            sign-off      not named  63.7 ps         55.4 ps
-Port skew, ``func``             sign-off      SS         23.2 ps         18.0 ps         5% of period
-Clock-pin slew                  sign-off      TT         27.1 ps         31.0 ps
+Insertion delay, latest sink    clock report  SS         317.7 ps        312.4 ps        350 ps
+Insertion delay, latest sink    clock report  FF         220.1 ps        211.7 ps        350 ps
+Skew                            clock report  SS         68.5 ps         62.1 ps         80 ps
+Skew                            clock report  FF         50.4 ps         46.4 ps         80 ps
+Mean arrival at the flops       clock report  SS         277.9 ps        275.0 ps
+Mean arrival at the flops       clock report  FF         192.2 ps        188.6 ps
+Mean arrival at the registers   sign-off      SS         255.7 ps        253.3 ps
+Mean arrival at the registers   sign-off      FF         177.6 ps        174.4 ps
+Skew                            sign-off      not named  60.4 ps         55.4 ps
+Port skew, ``func``             sign-off      SS         23.1 ps         18.0 ps         5% of period
+Clock-pin slew                  sign-off      TT         26.9 ps         31.0 ps
 ==============================  ============  =========  ==============  ==============  ==============
 
 Every figure in the table is *SRAM typical*. The SRAM clock pins are sinks
@@ -220,7 +221,7 @@ skew above is the ``func`` mode's over its registers at the ports, 792 at
 983.04 MHz and 794 at 1,105.92 MHz, largest at SS, from the check
 ``port_skew/func/SS/clk`` in the sign-off's ``report.json`` under
 ``build/signoff/mxu/`` or ``build/signoff/mxu_1106/``. The sign-off's
-summary figure ``port_skew_ns`` in its report (39.1 ps and 34.9 ps) is
+summary figure ``port_skew_ns`` in its report (35.9 ps and 34.9 ps) is
 the ``shift`` mode's, which counts every register against a limit of
 0.5 ns.
 
@@ -265,12 +266,12 @@ The slack of both grades is *SRAM typical* (sign-off record):
 =======  ======  ================  ================  ================  ================
 Mode     Corner  Setup, 983.04     Hold, 983.04      Setup, 1,105.92   Hold, 1,105.92
 =======  ======  ================  ================  ================  ================
-func     SS      +18.9 ps          +14.6 ps          +9.8 ps           +16.2 ps
-func     TT      +183.9 ps         +15.7 ps          +150.8 ps         +11.7 ps
-func     FF      +259.3 ps         +9.0 ps           +209.0 ps         +10.9 ps
-shift    SS      +5.32 ns          +14.6 ps          +5.45 ns          +16.2 ps
+func     SS      +17.9 ps          +14.1 ps          +9.8 ps           +16.2 ps
+func     TT      +185.2 ps         +15.7 ps          +150.8 ps         +11.7 ps
+func     FF      +259.6 ps         +10.2 ps          +209.0 ps         +10.9 ps
+shift    SS      +5.32 ns          +14.1 ps          +5.45 ns          +16.2 ps
 shift    TT      +5.46 ns          +15.7 ps          +5.55 ns          +11.7 ps
-shift    FF      +5.54 ns          +9.0 ps           +5.60 ns          +10.9 ps
+shift    FF      +5.54 ns          +10.2 ps          +5.60 ns          +10.9 ps
 =======  ======  ================  ================  ================  ================
 
 At 983.04 MHz the worst setup path runs from the sequencer's
@@ -306,7 +307,7 @@ pin, so nothing is accepted at an edge that ends a cycle with ``rst_n`` low.
 *MXU interface*, section Reset, gives every case. Two checks cover it.
 
 * The four-state reset check (``make xprop``) passed on the RTL and on the
-  synthesized netlist in the own checks of runs ``b18`` and ``b18f``. It
+  synthesized netlist in the own checks of runs ``b19`` and ``b18f``. It
   starts with every register and SRAM word unknown and holds ``rst_n`` low
   for one cycle and, in a second run, for three. From the first cycle after
   the first one with ``rst_n`` low, it expects ``res_valid`` and
@@ -328,7 +329,7 @@ Scan
 Item                       Value
 =========================  ===========================================================
 Chains                     16, from ``scan_in[i]`` to ``scan_out[i]``
-Lengths                    580 or 581 flops on ``b18_eco`` and ``b18f_eco``
+Lengths                    580 or 581 flops on ``b19_eco`` and ``b18f_eco``
 Order file                 ``scan_chains.txt`` beside the placed database, and
                            ``mxu_scan_chains.txt`` among the views
 Shift clock                ``clk`` at up to 100 MHz, the 10 ns of the ``shift`` mode
@@ -343,12 +344,12 @@ flops stay inside a region. The order file gives the order
 of every chain. For each chain it has a line ``chain <i> <flops>
 scan_in[<i>] scan_out[<i>]``, followed by the flops from ``scan_in[i]`` to
 ``scan_out[i]``, one instance name a line. The chain lines give the lengths
-of a run, and ``make scan FLOW_VARIANT=b18_eco SCAN_ODB=<database>``
+of a run, and ``make scan FLOW_VARIANT=b19_eco SCAN_ODB=<database>``
 prints them for the database that it flushes.
 
 Each flop passes its ``QN`` output to the next flop's scan input, so the
 data is inverted at every flop. ``make scan`` prints the resulting polarity
-of every chain. On both grades of ``b18`` it found the chains of the
+of every chain. On ``b19_eco`` and ``b18f_eco`` it found the chains of the
 routed netlist as the order file gives them and passed after 3,225 shift
 cycles over all 16 chains (sign-off record).
 

@@ -124,6 +124,10 @@ b18         332e160   ECO of b16, SRAM    +18.9      0            +9.0    none  
 b18f        332e160   ECO of b16f, SRAM   +9.8       0            +10.9   none       0      8,770.9      ``signoff_release14.rst``
                       clock buffers,
                       sign-off
+b19         a097ec5   make signoff,       +17.9      0            +10.2   none       0      8,770.9      ``signoff_release14.rst``
+                      sign-off
+b19f        a097ec5   ECO round 1 input,  +1.5       0            -2.4    none       n/a    8,770.9      ``signoff_release14.rst``
+                      then stopped
 ==========  ========  ==================  =========  ===========  ======  =========  =====  ===========  ==============================
 
 A commit followed by + ran with settings that were being tried on top of
@@ -150,7 +154,10 @@ leave ``scan_en`` free. ``b17`` is the ECO of ``b16``'s routed database at
 ``e387f79``, in ``b16``'s build, with the sign-off's figures. ``b18`` and
 ``b18f`` are the ECO of ``b16``'s and ``b16f``'s routed databases, its
 rounds at ``a495b12`` and its last stage at ``332e160``, with the
-sign-off's figures. Runs ``power1`` to ``power4`` ran the RTL of
+sign-off's figures. ``b19`` and ``b19f`` are one ``make signoff`` each of
+a fresh clone of ``a097ec5``. ``b19`` gives the sign-off's figures.
+``b19f`` was stopped in round 1 of its ECO, and its row gives the ECO's
+own report of that round's input once the SRAM clock buffers are in. Runs ``power1`` to ``power4`` ran the RTL of
 ``b5a5a18`` with the earlier tree buffers and with the candidates of its
 tree change. Hold is the worst hold slack over the slow and
 fast corners. The DRC count of final07 is the sign-off deck's over its

@@ -1,23 +1,24 @@
 Runs of release 1.4
 ===================
 
-Runs ``b16`` and ``b16f`` built both speed grades with the result path's
-gate mended and the SRAM's setup and hold times derated. Each was one
-``make signoff-base`` (``GRADE=1106`` for ``b16f``) on a fresh clone of
-commit ``217537d`` with an empty ``build/``, at the pinned 7 threads, side
-by side. Before their sign-off stage both clones were moved to commit
-``b241f44``, which changes the gating bench, the four-state bench, the new
-reset check, the Makefile's CI steps and documents, and no file that builds
-the block. The gating bench of ``217537d`` fails the mended RTL, so its
-sign-off could not have run the mutants and coverage checks.
+Runs ``b19`` and ``b19f`` are release 1.4's record. Each was one ``make
+signoff`` (``GRADE=1106`` for ``b19f``) on a fresh clone of commit
+``a097ec5`` with an empty ``build/``, at the pinned 7 threads, side by
+side. ``b19`` signed off the 983.04 MHz grade. ``b19f`` was stopped in its
+ECO and has no sign-off, so the 1,105.92 MHz grade's hand-off database is
+still ``b18f_eco``. Section Runs b19 and b19f gives both. The sections
+after it record the runs that led to the release's flow, ``b16`` to
+``b18f``. The release commit does not rebuild their ECO databases.
 
-.. image:: release14_eco.png
+.. image:: release14_b19_eco.png
    :width: 600
-   :alt: Routed block of run b16_eco
+   :alt: Routed block of run b19_eco
 
-The picture shows the routed 983.04 MHz block of ``b16_eco`` with the
+The picture shows the routed 983.04 MHz block of ``b19_eco`` with the
 colours of the README's picture, the 22 spare groups in yellow. It was
 drawn with ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.
+``release14_b18f_eco.png`` shows the 1,105.92 MHz block of ``b18f_eco``,
+which section Runs b18 and b18f gives.
 
 Reasons for the changes
 -----------------------
@@ -37,6 +38,130 @@ apart, and the constraints derated only the SRAM's delays. One flop driving
 
    -55.00  945.00   library setup time
     55.00   55.00   library hold time
+
+Runs b19 and b19f
+-----------------
+
+Each run started from a fresh clone of ``a097ec5`` with an empty ``build/``
+and ran ``make signoff`` at the pinned 7 threads, ``b19`` as ``make signoff
+FLOW_VARIANT=b19`` and ``b19f`` as ``make signoff GRADE=1106
+FLOW_VARIANT=b19f``, side by side. A dry run of ``.ci/run`` on a clean clone
+of the same commit ran niced beside them for its first 27 minutes.
+
+Between ``217537d`` and ``a097ec5`` the files that build the stages up to
+the final report changed in comments alone. Each stage's database of
+``b19`` and ``b19f`` has the SHA-1 of ``b16``'s and ``b16f``'s, from
+``1_synth.odb`` through ``2_floorplan.odb``, ``3_place.odb``,
+``4_cts.odb`` and ``5_2_route.odb`` to ``6_final.odb``. Only ``b19f``'s
+``5_1_grt.odb`` differs, while its log gives the same figures as
+``b16f``'s line for line, and the routed database after it is equal again.
+The stage figures of section Flow therefore hold for both runs, and their
+ECO started from the databases that ``b18`` and ``b18f`` started from.
+
+======================================  ==================
+ECO figure of ``b19_eco``               983.04 MHz
+======================================  ==================
+Router's violations, clock step         258, then 0
+Round 1, input: setup SS, hold FF       +19.0, -5.9 ps
+Round 1, repair                         79 hold buffers,
+                                        5 slew buffers,
+                                        ``net11269`` split
+                                        behind 4 buffers
+Round 1, estimated: setup SS, hold FF   +26.2, +11.0 ps
+Round 1, rerouted: setup SS, hold FF    +17.9, +10.2 ps
+Rounds 2 and 3                          input met the goals,
+                                        passed on unchanged
+Clock report after round 1, SS          317.7, 68.5 ps
+Clock report after round 1, FF          220.1, 50.4 ps
+Nets without wires at ``eco-final``     0
+Router's recount                        0 violations
+Whole run, exit status                  17,700 s, 0
+======================================  ==================
+
+The clock step starts the incremental global route before its first
+change, and each of the 48 touched nets got a guide and wires in round 1,
+bank 1's SRAM clock net among them. The ECO's goals are +16 ps of setup at
+SS and +10 ps of hold at FF. Round 1 met both after rerouting, so rounds 2
+and 3 passed its database on unchanged. Rerouting took 8.3 ps of setup
+slack at SS that the round's placement estimate did not show.
+
+==================================  ==================
+Figure                              ``b19_eco``
+==================================  ==================
+Verdict                             PASS, 27 checks
+Setup slack, func, SS, TT, FF       +17.9, +185.2,
+                                    +259.6 ps
+Hold slack, func, SS, TT, FF        +14.1, +15.7,
+                                    +10.2 ps
+Worst slew at FF                    0.2702 ns
+Power at the workload, TT           96.44 mW
+Worst clock slew at registers, TT   26.9 ps
+Static IR drop, VDD and VSS         1.28%, 1.31%
+Synthesized cells                   69,837
+Mutants, all and control            29/30, 20/20
+Lines and branches                  100%, 100%
+==================================  ==================
+
+=======================================  ==================
+Own check                                ``b19_eco``
+=======================================  ==================
+Floorplan and scan targets               pass
+Fill of the channels                     55.1% to 58.6%
+Fill of the band quarters                54.2% to 58.5%
+Insertion delay, skew at SS              317.7, 68.5 ps
+Insertion delay, skew at FF              220.1, 50.4 ps
+SLVT share                               17.2%
+Scan flush, four-state reset, views      pass
+=======================================  ==================
+
+At SS the flops arrive from 249.1 to 317.7 ps and the SRAMs from 261.3 to
+290.7 ps. The scan flush passed after 3,225 shift cycles. The views' arcs
+stand in the *MXU integration notes*, section Hand-off views.
+
+Once the ECO had written the final database, this command ran the release
+bars in the clone of ``b19``, niced, beside the router's recount and the
+sign-off of ``make signoff``::
+
+    signoff run signoff/mxu.toml -D variant=b19_eco --release -j 6 --out build/signoff/release_b19
+
+It gave ``SIGNOFF PASS mxu: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults`` in 2,298 s.
+
+Run ``b19f`` reached its ECO about 20 minutes after ``b19``. Round 1's clock
+step gave each SRAM its clock buffer and left the router 239 violations,
+then none. On that input, with 55 slew misses, the ECO's report gave
++1.5 ps of setup at SS and -2.4 ps of hold at FF. The repair added one
+slew buffer and 17 hold buffers and resized 91 cells, for an estimated
++25.0 ps of setup at SS and +11.0 ps of hold at FF. Its detailed route
+then stopped twice on DRT-1231, a pin without an access point, first on
+the ``D`` pin of ``u_array.column_slice[2].staging.v_chain[127]`` and then
+on the ``SI`` pin of ``u_array.column_slice[3].cmac.product_i[29]``, each
+on a net that the round had not touched. Each time the ECO routed that net
+and the touched nets afresh, as it does for that error. The run was
+stopped for lack of time during the third detailed route of round 1, so it
+has no rerouted figure, no final database, no sign-off and no own checks.
+``signoff/pending`` lists the grade's missing run under
+``make_signoff_1106``.
+
+Runs b16 and b16f
+-----------------
+
+Runs ``b16`` and ``b16f`` built both speed grades with the result path's
+gate mended and the SRAM's setup and hold times derated. Each was one
+``make signoff-base`` (``GRADE=1106`` for ``b16f``) on a fresh clone of
+commit ``217537d`` with an empty ``build/``, at the pinned 7 threads, side
+by side. Before their sign-off stage both clones were moved to commit
+``b241f44``, which changes the gating bench, the four-state bench, the new
+reset check, the Makefile's CI steps and documents, and no file that builds
+the block. The gating bench of ``217537d`` fails the mended RTL, so its
+sign-off could not have run the mutants and coverage checks.
+
+.. image:: release14_eco.png
+   :width: 600
+   :alt: Routed block of run b16_eco
+
+The picture shows the routed 983.04 MHz block of ``b16_eco`` in the same
+colours.
 
 Flow
 ----
